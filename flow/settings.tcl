@@ -1,0 +1,49 @@
+# Stage floorplan settings
+
+set_thread_count 4
+set stage_dir $::env(STAGE_DIR)
+
+# floorplan
+set target_utilization 0.48
+set aspect_ratio 1.3
+set core_margin 1.08
+set outline_step_x 0.432
+set outline_step_y 2.16
+set site_name asap7sc7p5t
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# macros
+set macro_name_pattern {u_ram_b([0-9]+)_w([0-9]+)}
+set channel_width 10.8
+set macro_halo 1.08
+
+# pins
+set pin_layers {M4 M6}
+set pin_min_tracks 2
+set spine_middle_prefixes {reg_ clk reg_clk rst_n reg_rst_n scan_en}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set macro_m5_offset 1.2
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set strap_clearance 0.1
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set chain_max_length 250
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_pattern {u_[a-z0-9_]*sync[a-z0-9_]*[./]first_q_reg}
+
+# placement
+set place_density 0.55
