@@ -1,0 +1,643 @@
+Partinico-ADF design plan
+=========================
+
+Partinico-ADF fetches action data for the eight match-action stages of a switch
+pipeline half and chains it from stage to stage. Each stage is one hardened
+partition, ``adf_stage``, placed eight times. The top, ``adf_top``, owns a
+vertical spine between the two partition columns. The spine holds one register
+station on every forwarded link, the register decode, and the clock and reset
+distribution. Both levels are built on ASAP7 for 1.125 GHz (889 ps), and every
+stage takes one header per cycle with no backpressure.
+
+This plan is the specification of the design. What is seen at the ports and
+registers, with every outcome that a testbench checks, is given in
+*Partinico-ADF interface* and is not repeated here.
+
+The merge field width ``FIELD_W`` is 16, 32 or 64 bits. It is planned at 32
+and is fixed by the first synthesis, at the width whose cell count comes
+nearest 24,000 cells per partition. Throughput does not depend on it. The
+plan holds for every accepted width and gives values at 32 bits as examples.
+The following symbols are used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10
+
+   * - Symbol
+     - Meaning
+     - At 32 bits
+   * - F
+     - operand fields, 512 / ``FIELD_W``
+     - 16
+   * - L
+     - local fields of one entry, 256 / ``FIELD_W``
+     - 8
+   * - S
+     - crossbar sources, L + F = 768 / ``FIELD_W``
+     - 24
+   * - C
+     - scan chains of one partition (``ADF_STAGE_CHAINS``)
+     - 16
+   * - T
+     - scan chains of the top's own logic (``ADF_TOP_CHAINS``)
+     - 18
+
+``FIELD_W`` and the two chain counts are set once in ``rtl/adf_defs.vh``,
+which both levels, the reference model and the testbench read.
+
+
+Function
+--------
+
+Every cycle the address port of a stage may carry one header. A header holds
+a valid bit, a 9-bit entry index, a 3-bit profile number, a chain-start bit
+and an idle-slot flag. For a valid header the stage reads one 256-bit entry of
+its action RAM, splits it into L local fields and merges them with the F
+fields of the operand that arrives from the upstream stage. The header's
+profile chooses, for each output field, one local field, one upstream field or
+none. The merged operand, 512 bits with F field valids, leaves on the operand
+port to the stage's action units and on the forwarded port to the next stage.
+A cycle without a header passes the upstream operand on to the next stage.
+
+A header with chain start set begins a new chain, so every upstream field is
+taken as invalid for it. An output field is valid when the profile enables it
+and its source is valid. Local fields are always valid.
+
+Field valids are loaded every cycle and are cleared by reset. The data bits of
+a field load only when the field's new valid is 1, so an invalid field holds
+its last data. The load is the field's clock-gate enable. This rule holds in
+the operand, forwarded-in, forwarded-out and station registers alike.
+
+Entries wider than 256 bits are striped over two adjacent stages at the same
+index. The upstream stage places its half with its own profile, and the
+downstream stage passes those fields through and adds its own.
+
+
+Pipeline
+--------
+
+Edges are counted from the rising edge at which the address port is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60
+
+   * - Edge
+     - Registers loaded
+   * - 0
+     - address port registers (valid, index, profile, chain start, idle)
+   * - 1
+     - RAM address, chip enables and write enable at the macros, which
+       sample them, the selected profile (select and enable of each field),
+       and the header valid, chain start and bank
+   * - 2
+     - slice register (256 bits, after the bank multiplexer, loaded only
+       for a valid header), forwarded-in register, decoded selects and
+       header valid
+   * - 3
+     - operand register and forwarded-out register
+
+The operand therefore leaves three cycles after its header is sampled. A
+forwarded-out register loaded at edge 3 of stage k is taken by the station at
+edge 4 and by the forwarded-in register of stage k+1 at edge 5, which is edge
+2 of stage k+1. The match blocks therefore issue the header for stage k+1
+exactly three cycles after the header for stage k. Every link from one
+partition's output register to the next partition's input register takes two
+cycles, and so does the link between two copies of the subsystem, because
+``chain_in`` reaches the forwarded-in register of stage 0 with no top register
+in between.
+
+
+Action RAM
+----------
+
+The RAM holds 512 entries of 256 bits in eight ``fakeram_256x64`` macros, each
+behind the wrapper ``adf_sram_256x64`` and instantiated directly in
+``adf_stage`` as ``u_ram_b<b>_w<w>``. Bank b is ``addr_index[8]`` and holds
+entries 256b to 256b + 255, the row is ``addr_index[7:0]``, and word w (0 to 3)
+holds entry bits 64w + 63 down to 64w. At 32 bits word w carries fields 2w and
+2w + 1. Local field i is entry bits ``[i*FIELD_W +: FIELD_W]``.
+
+A read enables the four macros of one bank. A commit writes the four macros of
+the entry's bank with the 256-bit staging register. The macro clocks of each
+bank pass through their own clock gate, enabled by that bank's chip enable.
+Chip enables are held low while ``scan_en`` is 1, so a scan shift never
+touches the RAM.
+
+The kit's behavioral model of the macro ORs a write into the old word.
+Simulation therefore uses the project's own model with the macro's pins, which
+overwrites.
+
+
+Merge crossbar
+--------------
+
+The crossbar builds 512 output bits, each an S-input AND-OR (24 inputs at 32
+bits). At edge 2 each field's 6-bit select code is decoded into one bit per
+source, F × S bits in all. The decode folds in the header valid, the field
+enable and chain start, so a disabled field, an upstream source under chain
+start and a code that names no field all give a row of zeros. The field's
+valid is the OR of its selected sources' valids, which makes an unselected
+field invalid. Without a header each output field f selects upstream field f,
+which is the pass-through.
+
+The crossbar is bit-sliced. Output bit b of every field draws only on bit b of
+every source, so the crossbar for bit b sits in one band across the partition,
+perpendicular to the spine. The pin order described under Floorplan follows
+from this.
+
+Select code i (0 ≤ i < L) names local field i, and code 32 + f (0 ≤ f < F)
+names upstream field f. These codes, and the register map, are the same for
+every accepted width.
+
+
+Register port and table writes
+------------------------------
+
+The register port runs on ``reg_clk`` (250 MHz), which is asynchronous to
+``clk``. It is write only, with a four-phase request and acknowledge. The
+staging register, the commit and the profile table are written through it.
+
+The request, its address and its data are held in ``reg_clk`` port registers.
+The request level is synchronized into ``clk`` by ``adf_sync``. The core side
+copies the held address and data into ``clk`` registers once it sees the
+synchronized request, which is a qualified crossing because the held words are
+stable by then. It then carries out the write and raises a done level, which
+is synchronized back into ``reg_clk`` and raises the acknowledge.
+
+A commit waits for an idle slot, a cycle whose address-port registers hold
+``addr_valid`` 0 and ``addr_idle`` 1. At the next edge the four macros of the
+entry's bank are written, so a commit never meets a read. A profile write
+takes one edge and changes one field of one profile.
+
+The core raises done only for a request that stays high from the copy to the
+end of the write. If the synchronized request falls first, the core drops the
+transfer, a pending commit included, and gives no done. After a held request
+clears, the port side waits four ``reg_clk`` cycles before it takes another
+request, and it takes one only while the synchronized done is low. A done
+raised just before the core saw the request fall can still be on its way back,
+and the four cycles cover the core's synchronizer, its done update and the
+done synchronizer, because ``clk`` runs more than four times faster than
+``reg_clk``. A done is therefore never taken as the answer to a later
+transfer.
+
+The top registers its register port, decodes the stage number from
+``reg_addr[19:17]``, drives ``reg_addr[16:0]`` and ``reg_data`` from registers
+to all eight partitions, and sends the request from a register to the
+addressed partition alone. ``reg_ack`` is the registered OR of the eight
+partition acknowledges, since only the addressed partition can raise one. No
+top register-port path runs combinationally from port to port.
+
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``reg_rst_n`` to ``reg_clk``. Both are active
+low. The top synchronizes each reset once, with one ``adf_sync`` (two flops
+without reset) per domain at the spine centre, and then drives every partition
+and station from one distribution register per domain, so that all eight
+stages leave reset in the same cycle. The top output ``op_ready`` is a
+register loaded from the synchronized core reset at the same edge as the
+distribution register, so it equals the ``rst_n`` seen by the partitions.
+
+Inside both levels the resets are synchronous. Every flop has a synchronous
+reset or none, because the ASAP7 scan flops have no asynchronous reset. Both
+clocks must therefore run while a reset is asserted. Only control state is
+reset (valids, the register-port state, the pending commit and the profile
+enables). The RAM, the staging register, the profile selects, the field data,
+the address-port fields other than valid, and the held register address and
+data are not reset.
+
+
+Clock gating and scan
+---------------------
+
+Integrated clock gates stand behind the wrapper ``adf_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` and takes ``scan_en`` as its test enable. A partition
+holds 11 + 3F gates (59 at 32 bits): one per RAM bank, one per field in each of
+the forwarded-in, operand and forwarded-out registers, one for the slice
+register and one per staging word. Each station holds F gates, one per field.
+Synchronizers stand behind ``adf_sync``.
+
+Scan flops are swapped in after the floorplan and stitched by location after a
+first global placement, in chains of at most 250 flops. A chain never mixes
+``clk`` and ``reg_clk`` flops. The first stage of a synchronizer feeds only its
+second stage, so it is either left out of the chains or stitched directly
+ahead of its second stage, and no chain ends on it. The RTL ties the scan
+outputs low until the flow stitches the chains.
+
+
+Sizes
+-----
+
+Flops
+~~~~~
+
+The partition's flops follow from the pipeline and the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 10
+
+   * - Group
+     - Flops
+     - At 32 bits
+   * - address port registers
+     - 15
+     - 15
+   * - header pipeline (valid, chain start and bank at edges 1 and 2)
+     - 4
+     - 4
+   * - selected profile
+     - 7F
+     - 112
+   * - decoded selects
+     - F × S
+     - 384
+   * - slice register
+     - 256
+     - 256
+   * - forwarded-in register
+     - 512 + F
+     - 528
+   * - operand register (with ``op_valid``)
+     - 513 + F
+     - 529
+   * - forwarded-out register
+     - 512 + F
+     - 528
+   * - profile table (8 profiles, 6-bit select and enable per field)
+     - 56F
+     - 896
+   * - staging register
+     - 256
+     - 256
+   * - register port, ``clk`` side (address and data copy, state,
+       synchronizer)
+     - about 60
+     - 60
+   * - total in ``clk``
+     - about 2,128 + 66F + F × S
+     - about 3,570
+   * - register port, ``reg_clk`` side (held request, address and data,
+       acknowledge, quiet counter, done synchronizer)
+     - 59
+     - 59
+
+The port registers alone number 1,600 at 32 bits (address 15, forwarded-in
+528, forwarded-out 528, operand 529).
+
+The top holds the eight stations, 8 × (512 + F) flops (4,224 at 32 bits), four
+``clk`` flops for the core reset synchronizer, its distribution register and
+``op_ready``, and 65 ``reg_clk`` flops for the register decode and the port
+reset.
+
+Scan chains
+~~~~~~~~~~~
+
+The chain count of a level is its ``clk`` flop count divided by 250 and
+rounded up, plus one ``reg_clk`` chain. At 32 bits a partition needs 15 + 1 =
+16 chains, which hold up to 3,750 ``clk`` flops. The top needs 17 + 1 = 18
+chains, which hold up to 4,250 ``clk`` flops, so its ``clk`` flop count must
+stay at or below that figure. Both counts are set again from the synthesized
+flop count once ``FIELD_W`` is fixed, and the scan ports are sized from them.
+
+Ports per edge
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 22 10
+
+   * - Edge
+     - Pins
+     - Count
+     - At 32 bits
+   * - spine
+     - forwarded in and out 2 × (512 + F), register port 54, clocks and
+       resets 4, ``scan_en``
+     - 1,083 + 1,024 / ``FIELD_W``
+     - 1,115
+   * - outer
+     - address 15, operand 513 + F, scan 2C
+     - 528 + 512 / ``FIELD_W`` + 2C
+     - 576
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle with its long edge on the spine and a height of 1.3
+times its width. Its area is the synthesized cell area plus the macro area,
+divided by the starting utilization of 0.48. The design is bus-bound, which is
+why the utilization starts low.
+
+At 32 bits the estimate is as follows. About 3,630 flops at 0.365 um² (the
+scan flop ``SDFHx1``) take 1,330 um², and the other 20,400 cells at an
+average of 0.08 um² take 1,630 um². The eight macros of 16.72 um by 42 um take
+5,618 um². The outline is then (2,960 + 5,618) / 0.48 = 17,870 um², which at
+1.3:1 gives about 117 um by 152 um. The floorplan script computes the outline
+from the synthesized netlist by the same rule and snaps it to the row and site
+grid.
+
+Macro pairs and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have their 139 signal pins on one long edge, on M4 at a 0.288 um
+pitch. They are placed as four facing pairs, one per word, with bank 0
+mirrored so that its pins face those of bank 1 across one channel. The channel
+holds the word's bank multiplexer, its 64 slice flops and the write-data
+drivers.
+
+About 140 nets run the length of a channel (64 slice outputs, 64 write data,
+row address, chip enables, write enable and clocks). Kept to half of the M3
+tracks at 0.036 um, they need 140 × 2 × 0.036 = 10.1 um, so the channel is
+10.8 um, which is two strap pitches of the grid. A pair is then 2 × 16.72 +
+10.8 = 44.2 um wide and 42 um high.
+
+Words 0 and 1 sit against the south edge and words 2 and 3 against the north
+edge, two pairs side by side with the even word outermost, pushed to the outer
+edge. The pairs cover about 88 um of the outline's width, which leaves about
+26 um on the spine side for the forwarded registers and the crossbar in the
+macro rows. Along the outer edge the pairs cover 84 um, and after the core
+margin and the macro halos the free middle band of that edge is about 62 um
+long.
+
+Top die
+~~~~~~~
+
+The die is built from rows. Four partition rows of 152 um with three channels
+of 10 um between them give a height of 4 × 152 + 3 × 10 = 638 um. Two
+partition columns of 117 um, the spine of 30 um and two outer strips of 5 um
+give a width of 2 × 117 + 30 + 2 × 5 = 274 um.
+
+The spine width is set by its vertical wiring. At a row boundary all 528 wires
+of a diagonal link run vertically, together with the register bus (address,
+data, eight requests and eight acknowledges), the reset distribution and the
+clock trunk, about 600 wires in all. M5 at 0.048 um and M7 at 0.064 um give
+36.5 tracks per micrometre, so 30 um gives about 1,090 tracks and the wires
+use 55% of them, which leaves room for the straps and the station cells' pin
+access.
+
+Each outer strip holds the buffers that every switching top port needs, about
+2,300 per side (the address, operand and scan ports of four stages), and the
+top's pins of those ports on M4 and M6.
+
+The top is estimated at 17,000 cells: the stations' 4,224 flops, a buffer at
+each of about 5,500 switching ports, the register decode, and the hold buffers
+that the short crossings will need.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The spine edge carries the forwarded, register, clock and reset pins and
+``scan_en``. The outer edge carries the address, operand and scan pins. Pins
+are placed on M4 and M6, and routing uses M1 to M6.
+
+Pins are ordered bit-major on both long edges. On the spine edge, forwarded-in
+bit (f, b) sits next to forwarded-out bit (f, b), with all fields of bit b
+together and bit 0 at the south end. Crossbar slice b then lies in one band
+perpendicular to the spine, and the forwarded registers line the spine edge.
+The register port, clocks, resets, ``scan_en`` and the field valids sit at the
+middle of the spine edge, between the lower and the upper half of the bits.
+The 1,115 pins leave about 0.136 um of edge per pin on two layers.
+
+On the outer edge the operand pins lie in the free middle band between the
+macro pairs, in the same bit-major order, with the address, ``op_valid``, the
+operand field valids and the scan pins at its middle. The operand registers
+sit beside them. The 576 pins leave about 0.11 um of edge per pin on two
+layers.
+
+Macro pins and the macro power stripes are on M4. Rows are cut around each
+macro with a halo of 1.08 um.
+
+Top
+~~~
+
+The stages sit in four rows, south to north, west and east of the spine. West
+partitions are placed R0 and east partitions MY, so the spine edge faces the
+spine in both and the vertical pin order is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 22 22
+
+   * - Row
+     - West
+     - East
+     - Link inside the row
+     - Link to the next row
+   * - 1
+     - stage 0
+     - stage 1
+     - 0 to 1, crossing
+     - 1 to 2, diagonal
+   * - 2
+     - stage 2
+     - stage 3
+     - 2 to 3, crossing
+     - 3 to 4, diagonal
+   * - 3
+     - stage 4
+     - stage 5
+     - 4 to 5, crossing
+     - 5 to 6, diagonal
+   * - 4
+     - stage 6
+     - stage 7
+     - 6 to 7, crossing
+     - chain out
+
+Because forwarded pins are interleaved, a crossing is a straight hop across
+the spine and a diagonal is a vertical run of one row pitch (162 um). Each
+station's flops are placed at the midpoint of their link, so no half link is
+longer than half a diagonal plus half the spine, about 96 um. ``u_station0``
+to ``u_station6`` register links 0 to 6, and ``u_station7`` registers stage 7's
+output and drives ``chain_out`` at the north end. ``chain_in`` enters at the
+south end of the spine and reaches stage 0's pins over at most about 170 um.
+
+Each outer strip belongs to the top. Its pins face the partition pins of the
+same row, in the same order, so each top port runs about 5 um through its
+buffer to the partition pin. The register port, ``reg_clk``, both reset inputs,
+``scan_en``, the top's own scan chains and ``chain_out`` are at the north end
+of the spine, ``chain_in`` at the south end. ``clk`` and ``op_ready`` are on the
+west edge in the channel between rows 2 and 3.
+
+Signals at the top route up to M7. M7 over the partitions is available to the
+top, and the spine uses M5 and M7 for its vertical runs.
+
+
+Clocking
+--------
+
+Insertion delay is at most 350 ps inside a partition, from its clock pin to
+any register or macro clock pin, with a design target of 250 ps. From the
+top's ``clk`` port it is at most 595 ps to any register of either level. Skew
+is at most 100 ps over all registers of both levels, shared as 50 ps inside
+the partition and 50 ps at the top. The top's share covers the spread of the
+eight partition clock-pin arrivals and of the station flops. Both caps hold
+for ``reg_clk`` as well.
+
+The partition tree is rooted at the ``clk`` pin in the middle of the spine
+edge. It drives about 3,600 flops, the two bank clock gates and the field
+gates. Port registers are kept close to the mean arrival, because every port
+budget counts from it.
+
+At the top, ``clk`` enters on the west edge in the channel between rows 2 and
+3 and runs 137 um to the spine centre. There a trunk splits north and south to
+one tap per row, at the row centres, 81 um from the centre for rows 2 and 3 and
+243 um for rows 1 and 4. Each tap drives the two partition clock pins of its
+row, which face each other across the spine, and the station flops beside
+them. The tree balances the four taps. The top's delay from its port to a
+partition clock pin is at most 595 ps minus the hardened partition's
+insertion delay, with a design target of 300 ps. The station flops are
+balanced to the partitions' register arrival, not to their clock pins, so each
+station branch carries about one partition insertion delay more than a tap.
+
+``reg_clk`` enters at the north end and runs down the spine to the middle of
+each partition's spine edge. Its tree is small (about 60 flops per partition
+and 65 at the top).
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 20
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Case analysis
+   * - ``func``
+     - 0.889 ns
+     - 4.0 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
+modes. Timing is signed off at SS (0.63 V, 100 C) and at FF, with 5% OCV on
+cells and nets. The macros have a typical view only and are derated by 10%.
+In ``shift`` the scan enable opens every clock gate and holds the RAM chip
+enables low.
+
+``clk`` and ``reg_clk`` are asynchronous. A path between them ends only at the
+first stage of a synchronizer or at the core's copy of the held address and
+data. Each such path is bounded to one ``clk`` period (889 ps) without clock
+latency and has no hold check. The copy loads at least two ``clk`` edges after
+the held request is first sampled, so the held words have settled a period
+before it. At the top, the reset ports are asynchronous, and the path from
+each to its synchronizer is bounded to one period of that synchronizer's clock
+in the same way. The bounds hold in both modes, because flops left out of the
+chains keep their functional inputs in ``shift``.
+
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers, not from the
+clock pin. Each partition budget is the top's budget plus the top's own share
+of the path, so a partition that meets its budget leaves the flat path met in
+every placement. One partition SDC holds for all eight copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 44
+
+   * - Ports
+     - Top budget
+     - First partition budget
+     - Reason
+   * - ``addr_*``
+     - input 355 ps
+     - input 400 ps
+     - the top's port buffer and strip wire take 45 ps
+   * - ``op_*``
+     - output 400 ps
+     - output 445 ps
+     - the same 45 ps
+   * - ``op_ready``
+     - output 400 ps
+     - none
+     - top only, timed with the operand port
+   * - ``chain_in_*``, ``chain_out_*``
+     - 485 ps
+     - none
+     - top only, because they connect to the far pipeline half
+   * - ``fwd_in_*``
+     - none
+     - input 630 ps
+     - set by stage 0, fed from ``chain_in`` (485 ps) through a port buffer
+       and up to 170 um of wire
+   * - ``fwd_out_*``
+     - none
+     - output 450 ps
+     - set by the longest half link, half a diagonal plus half the spine
+   * - ``reg_req``, ``reg_addr``, ``reg_data``, ``reg_ack``
+     - 2.0 ns on ``reg_clk``
+     - 2.4 ns on ``reg_clk``
+     - the top's registered run of about 560 um down the spine
+   * - ``rst_n``
+     - asynchronous
+     - input 450 ps
+     - from the distribution register at the spine centre to the farthest
+       row, about 243 um
+   * - ``reg_rst_n``
+     - asynchronous
+     - input 2.4 ns on ``reg_clk``
+     - the same run as the register port
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 355 ps, 400 ps
+     - 400 ps, 445 ps
+     - they sit among the address and operand pins and share their
+       budgets, except the ``reg_clk`` chain, which takes the register
+       port's budget
+   * - every port in ``shift``
+     - 4.0 ns
+     - 4.5 ns
+     - the 10 ns shift clock leaves ample room
+
+Minimum delays are 0 on every port at both levels. ``scan_en`` has a constant
+value in each mode, so it takes no budget.
+
+The partition budgets are rebudgeted once, after the first flat run with
+extracted parasitics across both levels. For each port group the new budget is
+the largest delay outside the partition that the flat run shows over the
+eight placements, rounded up to 5 ps. For the address and operand groups that
+is the top's budget plus the top's largest share. A top budget is never
+changed. Both budget sets
+are recorded in ``runs/`` with each instance's worst port-path slack.
+
+
+Power grid
+----------
+
+The partition grid has VDD and VSS rails on M1 and M2 along the rows and
+straps on M5 (vertical) and M6 (horizontal), starting at a 5.4 um pitch. M5
+straps run over the macros to reach their M4 supply stripes. The partition's
+power pins are its M6 straps.
+
+The top has straps on M8 and M9. Via stacks through M7 connect them to the
+partitions' M6 straps and to the spine's own M5 and M6 straps. M7 keeps the
+rest of its tracks for signals.
+
+The static IR-drop limit is 3% per rail. Because the drops of the two levels
+add, it is shared as 1.5% in the partition and 1.5% at the top. Each macro is
+taken at 2.5 mW, as if read every cycle, which places 20 mW at the macro
+supply pins of every partition. A grid that misses its share is tightened at
+its own level.
+
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT cells. Timing repair may use SLVT cells, up to
+25% of the cells of each level. Hold buffers and the clock-gate cell are
+RVT.
