@@ -173,13 +173,13 @@ takes one edge and changes one field of one profile.
 The core raises done only for a request that stays high from the copy to the
 end of the write. If the synchronized request falls first, the core drops the
 transfer, a pending commit included, and gives no done. After a held request
-clears, the port side waits four ``reg_clk`` cycles before it takes another
-request, and it takes one only while the synchronized done is low. A done
-raised just before the core saw the request fall can still be on its way back,
-and the four cycles cover the core's synchronizer, its done update and the
-done synchronizer, because ``clk`` runs more than four times faster than
-``reg_clk``. A done is therefore never taken as the answer to a later
-transfer.
+clears, the port side keeps a quiet window before it takes another request,
+and it takes one only while the synchronized done is low. A done raised just
+before the core saw the request fall can still be on its way back. The window
+covers the core's synchronizer, its done update and the done synchronizer,
+because ``clk`` runs more than four times faster than ``reg_clk``. A done is
+therefore never taken as the answer to a later transfer. The handshake rules,
+the window included, are given in *Partinico-ADF interface*.
 
 The top registers its register port, decodes the stage number from
 ``reg_addr[19:17]``, drives ``reg_addr[16:0]`` and ``reg_data`` from registers
