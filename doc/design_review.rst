@@ -1,0 +1,179 @@
+Partinico-ADF design review
+===========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row gives
+a case that fails under the plan as first written, how serious it is, the fix
+now in the plan or the reason for none, and the test or run that covers it.
+The rows R2-1 to R2-3 come from a second reading of the plan, after the
+register port and the resets had been worked out in detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - Station 3 holds field 5 valid with data A. Stage 3 then sends field 5
+       invalid, the field's clock gate closes and the valid stays 1, so stage
+       4 merges stale data as valid. In reset the gates stay closed, the
+       valids stay unknown and stages 4 to 7 pass X to ``chain_out_valid``.
+     - serious
+     - Field valids load every cycle and take the reset. Only a field's data
+       bits are gated, by its new valid, in the operand, forwarded and
+       station registers.
+     - testbench run with valid-to-invalid field transitions at every stage
+       and station, and the four-state simulation after reset
+   * - DR2
+     - A commit waits for an idle slot under full traffic and ``reg_rst_n``
+       pulses. Software writes staging word 0 in the first ``reg_clk`` cycle
+       after the reset, the commit completes, and its done acknowledges the
+       staging write, which never happened. A short ``rst_n`` just after done
+       rises does the same.
+     - serious
+     - The core raises done only for a request that stayed high from the copy
+       to completion and drops the transfer, a pending commit included, when
+       the request falls first. The port takes a new request only while the
+       synchronized done is low. An interrupted transfer is never
+       acknowledged and is retried.
+     - testbench runs with each reset alone in mid-transfer with a commit
+       pending, and an access in the first cycle after each reset, with the
+       tables checked against the model
+   * - DR3
+     - At a field width of 16, profile 0 field 16 and profile 1 field 0 share
+       address 0x110, 48 sources do not fit a 5-bit select, the pass-through
+       code 8 + f names a local field, links grow to 544 bits and 18 ``clk``
+       chains meet 15 scan pins. At 64, codes 0 to 7 name local fields that
+       do not exist.
+     - serious
+     - The map no longer depends on the width (profile stride 32, 6-bit
+       select, code i for local field i, code 32 + f for upstream field f).
+       Port widths and chain counts are formulas, and the specification,
+       model and testbench are written in terms of ``FIELD_W``.
+     - model and testbench built and run at 16, 32 and 64 bits before the
+       width is chosen
+   * - DR4
+     - The top's ``reg_ack`` was combinational from ``reg_addr`` through a
+       multiplexer on ``reg_addr[19:17]``, which leaves 4.0 − 2.0 − 2.0 −
+       0.027 ns before any gate.
+     - serious
+     - The register decode registers the port, and ``reg_ack`` is the
+       registered OR of the eight partition acknowledges.
+     - sign-off timing of the top's register port in ``func``
+   * - DR5
+     - With the partitions on the die edge each side needs about 2,300 top
+       ports with a buffer at each, but M2, M4 and M6 beside a partition
+       belong to it and the three channels give about 1,100 tracks.
+     - serious
+     - A top strip about 5 um wide along the west and east edges holds the
+       port buffers and the top's pins on M4 and M6, facing the partition
+       pins.
+     - floorplan check of pin sides and layers, and sign-off's electrical
+       check of a buffer at each switching port
+   * - DR6
+     - Entry 5 is striped over stages 2 and 3. Its two commits go through two
+       register ports at least about 40 cycles apart, and a header in between
+       reads the new low half at stage 2 and the old high half at stage 3.
+     - serious
+     - The interface states the outcome and the rule that a striped entry is
+       written at an unused index and the match entry is repointed.
+     - testbench case that installs a striped entry at a new index under
+       traffic while the old index is still read whole
+   * - DR7
+     - Partition budgets equal to the top's leave the top no share. The top's
+       port buffer costs 25 to 45 ps and the register run down the spine
+       about 300 ps, so most instances would show negative port-path slack
+       while flat timing passes.
+     - minor
+     - First partition budgets of 400 ps for ``addr_*``, 445 ps for ``op_*``
+       and 2.4 ns for ``reg_*``.
+     - first flat run and the per-instance port-path slack table at the
+       rebudget
+   * - DR8
+     - Stage 0's forwarded-input budget of 570 ps left 85 ps for up to 167 um
+       from the south end of the spine, which takes about 92 ps on M5.
+     - minor
+     - 630 ps.
+     - flat timing of stage 0's forwarded-input paths
+   * - DR9
+     - Field 5 carries local data L, then a cycle without a header arrives
+       with upstream field 5 invalid. One rule gave the upstream data, the
+       other L.
+     - minor
+     - One rule: the data of a field loads only where its new valid is 1.
+     - testbench check of held data in every cycle
+   * - DR10
+     - Stitching by location could end a chain on a synchronizer's first
+       stage.
+     - minor
+     - A first stage feeds only its second stage, and no chain ends on it.
+     - sign-off's crossings check after layout and the scan shift simulation
+   * - DR11
+     - The operand registers could not line the outer edge, where the macro
+       pairs cover about 84 um of the 152 um edge.
+     - minor
+     - The address, operand and scan pins and the operand registers sit in
+       the free middle band of the outer edge.
+     - floorplan check of pin sides
+   * - DR12
+     - The top register address was 23 bits, against a 20-bit port.
+     - minor
+     - A 20-bit top port with the stage number in ``reg_addr[19:17]``.
+     - testbench writes to every stage
+   * - DR13
+     - The spine-edge pin count was stated as 1,150.
+     - minor
+     - Corrected to 1,115 at 32 bits and given as a formula in ``FIELD_W``.
+     - floorplan check of pins per edge
+   * - DR14
+     - The locked cell counts are twice the estimates (48,000 and 34,000).
+     - not adopted
+     - The locked count is a ceiling set at twice each level's estimate,
+       because synthesis settings alone move the count by half. The planned
+       sizes of 24,000 and 17,000 cells stand.
+     - the first synthesis count, recorded against the plan
+   * - DR15
+     - Insertion delay and skew are not bounded in the locked limits.
+     - not adopted
+     - Sign-off's clock latency and skew figures count only one level's
+       registers, not macro pins or a partition's registers, so they cannot
+       measure the caps across both levels.
+     - the project's own clock measurement at both levels, on the pending
+       list until the caps are met
+   * - R2-1
+     - The requester drops ``reg_req`` before ``reg_ack`` just after the core
+       raised done. The port is idle again at once and takes the next
+       request, and the late synchronized done acknowledges it before its
+       own write has happened.
+     - serious
+     - After a held request clears the port takes no request for four
+       ``reg_clk`` cycles, and then only while the synchronized done is low.
+     - testbench case that abandons a transfer just after the core's done
+       and raises the next request at once, checking that its acknowledge
+       follows its own write
+   * - R2-2
+     - A request is held high through a reset of either domain. The plan said
+       an interrupted transfer is never acknowledged, which leaves a
+       requester that still holds its request waiting indefinitely.
+     - minor
+     - A request still high when either reset ends is a new transfer, which
+       is executed and acknowledged. Writes are idempotent, and a request
+       that the requester dropped is never acknowledged.
+     - testbench case that holds a request through each reset alone and
+       checks the write and the acknowledge after the reset
+   * - R2-3
+     - The top synchronizes ``rst_n``, so the match blocks cannot see the
+       edge at which the stages leave reset. A packet started near that edge
+       can lose the headers of its first stages while later stages process
+       the rest.
+     - serious
+     - A new top output, ``op_ready``, equals the ``rst_n`` of the stages. A
+       header is accepted when sampled at an edge where ``op_ready`` is 1,
+       and match blocks start a packet only at or after that edge.
+     - testbench case that checks that a header sampled while ``op_ready``
+       is 0 is ignored and that a packet started at the first edge with
+       ``op_ready`` 1 is processed whole
