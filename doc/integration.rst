@@ -1,0 +1,167 @@
+Partinico-ADF integration notes
+===============================
+
+Partinico-ADF is handed over as the assembled top ``adf_top``, which holds
+eight placed copies of the hardened stage partition ``adf_stage`` around a
+vertical spine. You place one top for each half of a 16-stage pipeline, two
+per pipeline. These notes give what you need to place it, connect it, clock
+it and drive its register port. The ports are specified in *Partinico-ADF
+interface* and the floorplan, clocking and budgets in *Partinico-ADF design
+plan*.
+
+
+Placing the partitions
+----------------------
+
+The eight copies sit in four rows, stage 2r − 2 west and stage 2r − 1 east of
+the spine in row r, counted from the south. West copies are placed R0 and
+east copies MY. Both orientations put the partition's spine edge against the
+spine and keep the same vertical pin order, so a crossing is a straight hop
+and a diagonal is a vertical run of one row pitch. Every copy is the same
+hardened block, signed off once for all eight placements, and must not be
+resized or reoriented in any other way.
+
+Rows are separated by channels of 10 um. The spine is about 30 um wide and
+holds the stations, the register decode, the reset synchronizers and the
+clock trunk. Along the west and east die edges a strip about 5 um wide
+belongs to the top and holds the buffers and pins of the address, operand and
+scan ports. The die size follows from the rows and is derived in the plan.
+
+
+Pins and layers
+---------------
+
+The partitions route on M1 to M6. The top routes signals up to M7, and M7
+over the partitions is the top's. Power at the top is on M8 and M9, so you
+connect to the top's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Ports
+     - Die edge
+     - Placement
+   * - address, operand and scan ports of stages 0, 2, 4, 6
+     - west
+     - M4 and M6, in the middle band of the stage's row, bit-major
+   * - address, operand and scan ports of stages 1, 3, 5, 7
+     - east
+     - M4 and M6, in the middle band of the stage's row, bit-major
+   * - ``clk``, ``op_ready``
+     - west
+     - in the channel between rows 2 and 3
+   * - ``chain_in_*``
+     - south
+     - centred on the spine
+   * - ``chain_out_*``, register port, ``reg_clk``, ``rst_n``,
+       ``reg_rst_n``, ``scan_en``, the top's own scan chains
+     - north
+     - centred on the spine
+
+Each pin in a strip faces the partition pin that it feeds, so the match and
+action blocks of a stage connect to that stage's row. Pins on the north and
+south edges are on M5 and M7.
+
+
+Chaining two copies
+-------------------
+
+``chain_out`` of the first half connects to ``chain_in`` of the second. Stage
+0 registers ``chain_in`` with no top register in front of it, so this link
+takes two cycles like every link inside the top, and the match blocks of the
+second half issue their stage 0 header three cycles after the stage 7 header
+of the first half. Each copy is signed with 485 ps outside its chain ports, so
+each uses at most 889 − 27 − 485 = 377 ps of the cycle on its side. The link
+between two copies therefore leaves 889 − 27 − 2 × 377 = 108 ps for your wire
+and for the clock skew between the copies.
+
+
+Clocks and resets
+-----------------
+
+``clk`` and ``reg_clk`` must run whenever either reset is asserted, because
+every reset inside the design is synchronous. The insertion delay from the
+top's ``clk`` port stays within the cap given in the plan, and you balance the
+tree that drives ``clk`` to your match and action blocks against it. The port
+budgets of the top count from the mean clock arrival at its registers.
+
+``rst_n`` and ``reg_rst_n`` may be driven asynchronously. The top synchronizes
+each once and releases all eight stages in the same cycle, so do not add
+synchronizers per stage. The minimum pulse and the latencies are given in the
+interface. Either reset can be asserted alone, and a request held through it
+is carried out after it ends.
+
+``op_ready`` tells the match blocks when the stages accept headers. Start a
+packet only at or after the first edge at which ``op_ready`` is sampled 1,
+so that every packet is processed whole. A packet in flight when ``op_ready``
+falls is lost.
+
+``scan_en`` must be 0 in functional operation. A scan shift leaves the RAM
+untouched but not the flops, so assert both resets after scan before you use
+the design again.
+
+
+Register port software rules
+----------------------------
+
+The register port is write only, with one four-phase transfer at a time on
+``reg_clk``. Software follows these rules.
+
+* After power-up, write all eight staging words before the first commit. The
+  staging register keeps its contents after a commit.
+* After every ``rst_n``, write the profiles again. ``rst_n`` clears every
+  profile enable but not the RAM.
+* Rewrite only profiles that no header in flight uses, since a profile in use
+  can be seen half rewritten.
+* Never rewrite a striped entry in place. Write both halves at an unused
+  index, then repoint the match entry.
+* Raise a new request only while ``reg_ack`` is low, and drop the request
+  only after ``reg_ack`` is seen high.
+* If a transfer is not acknowledged within the time given in the interface,
+  or a reset interrupts it, drop the request and retry the transfer. Every write is idempotent, so
+  a retry is always safe.
+* A commit is acknowledged only after an idle slot (``addr_valid`` 0 with
+  ``addr_idle`` 1) reaches that stage, so the match block must offer idle
+  slots while commits are pending.
+
+
+Timing budgets
+--------------
+
+The partition is signed off with one SDC, ``constraints/adf_stage.sdc``, in
+both modes, against the partition budgets given in the plan. Those budgets
+are set once more after the first flat run, and ``runs/`` records both sets
+with each instance's worst port-path slack. The partition is signed against
+the later set. The top is signed off with
+``constraints/adf_top.sdc`` against the top budgets in the plan, and these are
+the figures that your blocks must meet at the top's ports. Flat timing of the
+top covers every link between the partitions.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of both levels to ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - the layout of ``adf_stage`` and of the assembled ``adf_top``
+   * - LEF
+     - the abstract of each level, with its pins, blockages and power pins
+   * - Liberty
+     - the timing view of each level, one file per corner (SS and FF)
+   * - netlist
+     - the routed Verilog netlist of each level
+   * - SPEF
+     - the extracted parasitics of each level, one file per corner
+   * - SDC
+     - the constraints of each level, for ``func`` and ``shift``
+
+The macros have a typical timing view only and are timed with a 10% derate,
+so every figure in the views that passes through a macro is an estimate.
