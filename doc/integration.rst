@@ -70,7 +70,7 @@ Chaining two copies
 ``chain_out`` of the first half connects to ``chain_in`` of the second. Stage
 0 registers ``chain_in`` with no top register in front of it, so this link
 takes two cycles like every link inside the top, and the match blocks of the
-second half issue their stage 0 header three cycles after the stage 7 header
+second half send their stage 0 header three cycles after the stage 7 header
 of the first half. Each copy is signed with 485 ps outside its chain ports, so
 each uses at most 889 − 27 − 485 = 377 ps of the cycle on its side. The link
 between two copies therefore leaves 889 − 27 − 2 × 377 = 108 ps for your wire

@@ -397,8 +397,8 @@ passes upstream fields on. Field data is not reset, so a field that has never
 loaded is unknown and is not compared. Reset clears every valid but leaves the
 data as it is.
 
-At 32 bits local field i lies in RAM word ⌊i / 2⌋, so a select
-code of 0 to 7 picks one half of a 64-bit macro word.
+At 32 bits local field i lies in RAM word ⌊i / 2⌋, so a select code of 0 to
+7 picks one half of a 64-bit macro word.
 
 
 Latencies
@@ -420,7 +420,7 @@ Latencies
        the station)
      - exactly 2 cycles
    * - header of stage k to header of stage k + 1
-     - the match blocks issue it exactly 3 cycles later
+     - the match blocks send it exactly 3 cycles later
    * - ``chain_in`` at the top to stage 0
      - sampled by stage 0 at n + 2 of stage 0's header, no top register
    * - stage 7 forwarded output to ``chain_out``
@@ -458,13 +458,15 @@ four-phase handshake on ``reg_clk``.
    falls.
 5. After the edge at which a held transfer clears, or at which ``reg_rst_n``
    is sampled low, the next four ``reg_clk`` edges take no request. This is
-   the quiet window. A request raised meanwhile is held until it can be taken.
+   the quiet window. A request raised meanwhile waits until it can be taken.
 
 A staging write, a profile write or an unmapped write is acknowledged within
 12 ``reg_clk`` cycles of the edge that takes it. A commit waits for an idle
-slot and is acknowledged within the same time after the slot. At the top the
-request reaches the partition two ``reg_clk`` edges after ``reg_req`` is
-sampled, and ``reg_ack`` follows the partition's acknowledge by one edge.
+slot and is acknowledged within the same time after the slot. At the top,
+``reg_req`` passes two registers on its way to the partition and the
+acknowledge passes one, so the top adds three ``reg_clk`` edges to these
+times, and ``reg_ack`` falls at the third edge after the one that samples
+``reg_req`` low.
 
 A requester that drops ``reg_req`` before ``reg_ack`` rises abandons the
 transfer. An abandoned transfer may or may not have taken effect and is never

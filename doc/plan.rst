@@ -100,7 +100,7 @@ Edges are counted from the rising edge at which the address port is sampled.
 The operand therefore leaves three cycles after its header is sampled. A
 forwarded-out register loaded at edge 3 of stage k is taken by the station at
 edge 4 and by the forwarded-in register of stage k+1 at edge 5, which is edge
-2 of stage k+1. The match blocks therefore issue the header for stage k+1
+2 of stage k+1. The match blocks therefore send the header for stage k+1
 exactly three cycles after the header for stage k. Every link from one
 partition's output register to the next partition's input register takes two
 cycles, and so does the link between two copies of the subsystem, because
@@ -476,7 +476,7 @@ Clocking
 Insertion delay is at most 350 ps inside a partition, from its clock pin to
 any register or macro clock pin, with a design target of 250 ps. From the
 top's ``clk`` port it is at most 595 ps to any register of either level. Skew
-is at most 100 ps over all registers of both levels, shared as 50 ps inside
+is at most 100 ps over all registers of both levels, split as 50 ps inside
 the partition and 50 ps at the top. The top's share covers the spread of the
 eight partition clock-pin arrivals and of the station flops. Both caps hold
 for ``reg_clk`` as well.
@@ -612,8 +612,8 @@ extracted parasitics across both levels. For each port group the new budget is
 the largest delay outside the partition that the flat run shows over the
 eight placements, rounded up to 5 ps. For the address and operand groups that
 is the top's budget plus the top's largest share. A top budget is never
-changed. Both budget sets
-are recorded in ``runs/`` with each instance's worst port-path slack.
+changed. Both budget sets are recorded in ``runs/`` with each instance's worst
+port-path slack.
 
 
 Power grid
@@ -629,7 +629,7 @@ partitions' M6 straps and to the spine's own M5 and M6 straps. M7 keeps the
 rest of its tracks for signals.
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
-add, it is shared as 1.5% in the partition and 1.5% at the top. Each macro is
+add, it is split as 1.5% in the partition and 1.5% at the top. Each macro is
 taken at 2.5 mW, as if read every cycle, which places 20 mW at the macro
 supply pins of every partition. A grid that misses its share is tightened at
 its own level.
