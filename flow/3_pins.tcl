@@ -89,12 +89,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# bands of the M6 straps, which pins must stay clear of
+# bands of the M6 straps, which pins must stay clear of; the offset places the first strap's centre line
 proc strap_bands {} {
   global m6_width m6_spacing m6_pitch m6_offset strap_clearance core_bottom core_top
   set bands {}
   set pair [expr {2 * $m6_width + $m6_spacing}]
-  for {set y [expr {$core_bottom + $m6_offset}]} {$y < $core_top} {set y [expr {$y + $m6_pitch}]} {
+  for {set y [expr {$core_bottom + $m6_offset - $m6_width / 2}]} {$y < $core_top} {set y [expr {$y + $m6_pitch}]} {
     lappend bands [list [expr {$y - $strap_clearance}] [expr {$y + $pair + $strap_clearance}]]
   }
   return $bands
@@ -127,33 +127,32 @@ proc pin_slots {layer_name low high} {
   return $slots
 }
 
-# spread an edge's pins evenly over the free slots, alternating layers
+# spread an edge's pins evenly over the free slots of both layers, in order of height
 proc place_edge {pins x low high} {
   global pin_layers
-  set layer_count [llength $pin_layers]
+  set slots {}
   foreach layer $pin_layers {
-    set slots($layer) [pin_slots $layer $low $high]
-    set layer_pins($layer) {}
+    foreach y [pin_slots $layer $low $high] {
+      lappend slots [list $y $layer]
+    }
+    set used($layer) 0
+  }
+  set slots [lsort -real -index 0 $slots]
+  set free [llength $slots]
+  set count [llength $pins]
+  if {$count > $free} {
+    error "edge at x $x needs $count slots and has $free"
   }
   set index 0
   foreach pin $pins {
-    lappend layer_pins([lindex $pin_layers [expr {$index % $layer_count}]]) $pin
+    lassign [lindex $slots [expr {int(($index + 0.5) * $free / $count)}]] y layer
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr used($layer)
     incr index
   }
+  puts [format "  %d pins on %d free slots, mean pitch %.3f um" $count $free [expr {($high - $low) / $count}]]
   foreach layer $pin_layers {
-    set count [llength $layer_pins($layer)]
-    set free [llength $slots($layer)]
-    if {$count > $free} {
-      error "edge at x $x needs $count $layer slots and has $free"
-    }
-    set index 0
-    foreach pin $layer_pins($layer) {
-      set slot [expr {int(($index + 0.5) * $free / $count)}]
-      place_pin -pin_name $pin -layer $layer -location [list $x [lindex $slots($layer) $slot]] -force_to_die_boundary
-      incr index
-    }
-    puts [format "  %s: %d pins on %d free slots, mean pitch %.3f um" $layer $count $free \
-      [expr {($high - $low) / $count}]]
+    puts [format "  %s: %d pins, mean pitch %.3f um" $layer $used($layer) [expr {($high - $low) / $used($layer)}]]
   }
 }
 

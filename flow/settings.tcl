@@ -1,7 +1,10 @@
 # Stage floorplan settings
 
 set_thread_count 4
-set stage_dir $::env(STAGE_DIR)
+set stage_dir build/stage
+if {[info exists ::env(STAGE_DIR)]} {
+  set stage_dir $::env(STAGE_DIR)
+}
 
 # floorplan
 set target_utilization 0.48
@@ -43,7 +46,8 @@ set tap_distance 25
 # scan
 set chain_max_length 250
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set sync_first_pattern {u_[a-z0-9_]*sync[a-z0-9_]*[./]first_q_reg}
+set sync_first_pattern {sync[./]first_stage}
 
 # placement
 set place_density 0.55
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}

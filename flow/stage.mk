@@ -1,0 +1,57 @@
+# Stage partition flow through detailed placement
+
+STAGE_DIR ?= build/stage
+STAGE_NETLIST ?= build/syn/adf_stage/synth.v
+STAGE_SDC ?= constraints/adf_stage.sdc
+STAGE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+STAGE_COMMON = flow/kit.tcl flow/settings.tcl
+STAGE_ENV = PLATFORM_DIR=$(STAGE_PLATFORM) STAGE_DIR=$(STAGE_DIR) NETLIST=$(STAGE_NETLIST) \
+	SDC=$(STAGE_SDC) QT_QPA_PLATFORM=offscreen
+
+# run one step on the database of the step before, then draw it
+define stage_step
+$(STAGE_DIR)/$(1).odb: flow/$(1).tcl $(2) $(STAGE_COMMON)
+	@mkdir -p $(STAGE_DIR)
+	@echo "stage $(1)"
+	@$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(STAGE_DIR)/$(1).log 2>&1 || (tail -30 $(STAGE_DIR)/$(1).log; false)
+	@$(STAGE_ENV) DEF=$(STAGE_DIR)/$(1).def PNG=$(abspath $(STAGE_DIR))/$(1).png \
+		$(OPENROAD) scripts/stage_picture.tcl > $(STAGE_DIR)/$(1).picture.log 2>&1 \
+		|| (tail -5 $(STAGE_DIR)/$(1).picture.log; false)
+endef
+
+$(eval $(call stage_step,1_floorplan,$(STAGE_NETLIST)))
+$(eval $(call stage_step,2_macros,$(STAGE_DIR)/1_floorplan.odb))
+$(eval $(call stage_step,3_pins,$(STAGE_DIR)/2_macros.odb))
+$(eval $(call stage_step,4_grid,$(STAGE_DIR)/3_pins.odb))
+$(eval $(call stage_step,5_taps,$(STAGE_DIR)/4_grid.odb))
+$(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb))
+$(eval $(call stage_step,7_place,$(STAGE_DIR)/6_scan_swap.odb $(STAGE_SDC)))
+$(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb))
+$(eval $(call stage_step,9_repair,$(STAGE_DIR)/8_scan_stitch.odb $(STAGE_SDC)))
+
+.PHONY: stage-floorplan stage-place stage-check stage-check-cases
+stage-floorplan: $(STAGE_DIR)/4_grid.odb
+stage-place: $(STAGE_DIR)/9_repair.odb
+
+# hold the placed stage to its floorplan and scan targets
+stage_check = $(STAGE_ENV) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def DEF=$(1) CHAINS=$(2) \
+	$(OPENROAD) scripts/check_floorplan.tcl
+stage-check: $(STAGE_DIR)/9_repair.odb
+	@$(call stage_check,$(STAGE_DIR)/9_repair.def,$(STAGE_DIR)/scan_chains.txt) \
+		> $(STAGE_DIR)/check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|checks failed' $(STAGE_DIR)/check.log; exit $$status
+
+# run the check on a bad input and require the named check to fail
+define stage_case
+	@echo "case $(1): expecting FAIL $(2)"
+	@$(call stage_check,$(3),$(4)) > $(STAGE_DIR)/cases/$(1).log 2>&1; \
+		status=$$?; grep -E '^FAIL' $(STAGE_DIR)/cases/$(1).log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL $(2)' $(STAGE_DIR)/cases/$(1).log; then echo "case $(1): failed as it must"; \
+		else echo "case $(1): the check did not fail"; exit 1; fi
+endef
+
+stage-check-cases: $(STAGE_DIR)/9_repair.odb
+	@mkdir -p $(STAGE_DIR)/cases
+	@sed -f tests/cases/pin_on_outer_edge.sed $(STAGE_DIR)/9_repair.def > $(STAGE_DIR)/cases/pin_on_outer_edge.def
+	$(call stage_case,pin_on_outer_edge,pin_sides,$(STAGE_DIR)/cases/pin_on_outer_edge.def,$(STAGE_DIR)/scan_chains.txt)
+	@awk -f tests/cases/chain_mixed_clocks.awk $(STAGE_DIR)/scan_chains.txt > $(STAGE_DIR)/cases/chain_mixed_clocks.txt
+	$(call stage_case,chain_mixed_clocks,chain 0,$(STAGE_DIR)/9_repair.def,$(STAGE_DIR)/cases/chain_mixed_clocks.txt)
