@@ -118,6 +118,47 @@ proc nearest_order {insts start} {
   return $order
 }
 
+# remove a tie, buffer or inverter that drives nothing, and so on back along its input
+proc drop_unloaded {inst} {
+  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      if {$driver ne ""} {
+        drop_unloaded $driver
+      }
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 # location of a port pin in microns
 proc port_location {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -150,11 +191,9 @@ foreach group $groups {
   # drop the tie on scan_out and drive it from the last flop
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
-    set tie [$iterm getInst]
+    set driver [$iterm getInst]
     $iterm disconnect
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
+    drop_unloaded $driver
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
