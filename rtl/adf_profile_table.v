@@ -14,8 +14,8 @@ module adf_profile_table #(
     input  wire                           write,
     input  wire [2:0]                     write_profile,
     input  wire [4:0]                     write_field,
-    input  wire [SELECT_W-1:0]            write_select,
-    input  wire                           write_enable,
+    input  wire [SELECT_W-1:0]            new_select,
+    input  wire                           new_enable,
 
     // profile read
     input  wire [2:0]                     read_profile,
@@ -47,7 +47,7 @@ generate
 
             always @(posedge clk) begin
                 if (write_here) begin
-                    select <= write_select;
+                    select <= new_select;
                 end
             end
 
@@ -55,7 +55,7 @@ generate
                 if (!rst_n) begin
                     enable <= 1'b0;
                 end else if (write_here) begin
-                    enable <= write_enable;
+                    enable <= new_enable;
                 end
             end
 

@@ -11,7 +11,7 @@ module adf_reg_decode (
     output reg         reg_ack,
 
     // partition register ports
-    output reg  [7:0]  stage_req,
+    output reg  [7:0]  req_stage,
     output wire [19:0] stage_addr,
     output wire [31:0] stage_data,
     input  wire [7:0]  stage_ack
@@ -29,17 +29,21 @@ always @(posedge reg_clk) begin
 end
 
 // Send the request to the addressed stage only
+wire [7:0] stage_hit;
+
 genvar s;
 
 generate
     for (s = 0; s < 8; s = s + 1) begin : stage
         localparam [2:0] STAGE_CODE = s;
 
-        always @(posedge reg_clk) begin
-            stage_req[s] <= req_q & (addr_q[19:17] == STAGE_CODE);
-        end
+        assign stage_hit[s] = (addr_q[19:17] == STAGE_CODE);
     end
 endgenerate
+
+always @(posedge reg_clk) begin
+    req_stage <= {8{req_q}} & stage_hit;
+end
 
 assign stage_addr = {3'b000, addr_q[16:0]};
 assign stage_data = data_q;

@@ -59,8 +59,8 @@ wire [255:0]                      staging_data;
 wire                              profile_write;
 wire [2:0]                        profile_number;
 wire [4:0]                        profile_field;
-wire [SELECT_W-1:0]               profile_write_select;
-wire                              profile_write_enable;
+wire [SELECT_W-1:0]               profile_new_select;
+wire                              profile_new_enable;
 
 // edge 0 and macro pins
 wire                              idle_slot;
@@ -123,8 +123,8 @@ adf_reg_core u_reg_core (
     .profile_write  (profile_write),
     .profile_number (profile_number),
     .profile_field  (profile_field),
-    .profile_select (profile_write_select),
-    .profile_enable (profile_write_enable)
+    .profile_select (profile_new_select),
+    .profile_enable (profile_new_enable)
 );
 
 // Register the header and drive the macros
@@ -248,8 +248,8 @@ adf_profile_table #(
     .write          (profile_write),
     .write_profile  (profile_number),
     .write_field    (profile_field),
-    .write_select   (profile_write_select),
-    .write_enable   (profile_write_enable),
+    .new_select     (profile_new_select),
+    .new_enable     (profile_new_enable),
     .read_profile   (header_profile),
     .profile_select (profile_select),
     .profile_enable (profile_enable)

@@ -50,7 +50,7 @@ wire                      core_rst_n;
 wire                      port_rst_n;
 
 // register port towards the partitions
-wire [7:0]                stage_req;
+wire [7:0]                req_stage;
 wire [19:0]               stage_addr;
 wire [31:0]               stage_data;
 wire [7:0]                stage_ack;
@@ -80,7 +80,7 @@ adf_reg_decode u_reg_decode (
     .reg_addr   (reg_addr),
     .reg_data   (reg_data),
     .reg_ack    (reg_ack),
-    .stage_req  (stage_req),
+    .req_stage  (req_stage),
     .stage_addr (stage_addr),
     .stage_data (stage_data),
     .stage_ack  (stage_ack)
@@ -105,7 +105,7 @@ adf_stage u_stage0 (
     .fwd_in_valid     (chain_in_valid),
     .fwd_out_data     (stage_fwd_data[511:0]),
     .fwd_out_valid    (stage_fwd_valid[0*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[0]),
+    .reg_req          (req_stage[0]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[0]),
@@ -131,7 +131,7 @@ adf_stage u_stage1 (
     .fwd_in_valid     (link_valid[0*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[1023:512]),
     .fwd_out_valid    (stage_fwd_valid[1*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[1]),
+    .reg_req          (req_stage[1]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[1]),
@@ -157,7 +157,7 @@ adf_stage u_stage2 (
     .fwd_in_valid     (link_valid[1*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[1535:1024]),
     .fwd_out_valid    (stage_fwd_valid[2*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[2]),
+    .reg_req          (req_stage[2]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[2]),
@@ -183,7 +183,7 @@ adf_stage u_stage3 (
     .fwd_in_valid     (link_valid[2*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[2047:1536]),
     .fwd_out_valid    (stage_fwd_valid[3*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[3]),
+    .reg_req          (req_stage[3]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[3]),
@@ -209,7 +209,7 @@ adf_stage u_stage4 (
     .fwd_in_valid     (link_valid[3*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[2559:2048]),
     .fwd_out_valid    (stage_fwd_valid[4*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[4]),
+    .reg_req          (req_stage[4]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[4]),
@@ -235,7 +235,7 @@ adf_stage u_stage5 (
     .fwd_in_valid     (link_valid[4*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[3071:2560]),
     .fwd_out_valid    (stage_fwd_valid[5*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[5]),
+    .reg_req          (req_stage[5]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[5]),
@@ -261,7 +261,7 @@ adf_stage u_stage6 (
     .fwd_in_valid     (link_valid[5*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[3583:3072]),
     .fwd_out_valid    (stage_fwd_valid[6*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[6]),
+    .reg_req          (req_stage[6]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[6]),
@@ -287,7 +287,7 @@ adf_stage u_stage7 (
     .fwd_in_valid     (link_valid[6*NUM_FIELDS +: NUM_FIELDS]),
     .fwd_out_data     (stage_fwd_data[4095:3584]),
     .fwd_out_valid    (stage_fwd_valid[7*NUM_FIELDS +: NUM_FIELDS]),
-    .reg_req          (stage_req[7]),
+    .reg_req          (req_stage[7]),
     .reg_addr         (stage_addr),
     .reg_data         (stage_data),
     .reg_ack          (stage_ack[7]),
