@@ -11,6 +11,8 @@ set target_utilization 0.48
 set aspect_ratio 1.3
 set core_margin 1.08
 set outline_step_x 0.432
+# Heights step by 2.16 um, the least common multiple of the row height and the M4 pitch, so that
+# macros at the north edge sit on rows with their pins on M4 tracks.
 set outline_step_y 2.16
 set site_name asap7sc7p5t
 set signal_layers M2-M6
@@ -18,13 +20,15 @@ set clock_layers M4-M6
 
 # macros
 set macro_name_pattern {u_ram_b([0-9]+)_w([0-9]+)}
+# A channel holds its word's bank multiplexer, slice register and write-data drivers. About 140 nets
+# leave it on M3 and M5 at some 30 free tracks per um (4.7 um), its cells with the hold buffers of
+# 148 macro inputs take about 90 um2 (3.6 um at 60%), and the pin halos take 2.2 um.
 set channel_width 10.8
 set macro_halo 1.08
 
 # pins
 set pin_layers {M4 M6}
 set pin_min_tracks 2
-set spine_middle_prefixes {reg_ clk reg_clk rst_n reg_rst_n scan_en}
 
 # power grid
 set rail_width 0.018
@@ -49,5 +53,7 @@ set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_pattern {sync[./]first_stage}
 
 # placement
+# At 48% of the outline the cells fill about 28% of the free rows. A target of 0.55 keeps the
+# crossbar compact and leaves room for the clock tree, repair and hold buffers.
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}

@@ -8,16 +8,18 @@ STAGE_COMMON = flow/kit.tcl flow/settings.tcl
 STAGE_ENV = PLATFORM_DIR=$(STAGE_PLATFORM) STAGE_DIR=$(STAGE_DIR) NETLIST=$(STAGE_NETLIST) \
 	SDC=$(STAGE_SDC) QT_QPA_PLATFORM=offscreen
 
-# run one step on the database of the step before, then draw it
+# run one step on the database of the step before
 define stage_step
 $(STAGE_DIR)/$(1).odb: flow/$(1).tcl $(2) $(STAGE_COMMON)
 	@mkdir -p $(STAGE_DIR)
 	@echo "stage $(1)"
 	@$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(STAGE_DIR)/$(1).log 2>&1 || (tail -30 $(STAGE_DIR)/$(1).log; false)
-	@$(STAGE_ENV) DEF=$(STAGE_DIR)/$(1).def PNG=$(abspath $(STAGE_DIR))/$(1).png \
-		$(OPENROAD) scripts/stage_picture.tcl > $(STAGE_DIR)/$(1).picture.log 2>&1 \
-		|| (tail -5 $(STAGE_DIR)/$(1).picture.log; false)
 endef
+
+# draw a step from its DEF
+$(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb scripts/stage_picture.tcl
+	@$(STAGE_ENV) DEF=$(STAGE_DIR)/$*.def PNG=$(abspath $@) $(OPENROAD) scripts/stage_picture.tcl \
+		> $(STAGE_DIR)/$*.picture.log 2>&1 || (tail -5 $(STAGE_DIR)/$*.picture.log; false)
 
 $(eval $(call stage_step,1_floorplan,$(STAGE_NETLIST)))
 $(eval $(call stage_step,2_macros,$(STAGE_DIR)/1_floorplan.odb))
@@ -30,8 +32,9 @@ $(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb))
 $(eval $(call stage_step,9_repair,$(STAGE_DIR)/8_scan_stitch.odb $(STAGE_SDC)))
 
 .PHONY: stage-floorplan stage-place stage-check stage-check-cases
-stage-floorplan: $(STAGE_DIR)/4_grid.odb
-stage-place: $(STAGE_DIR)/9_repair.odb
+STAGE_STEPS = 1_floorplan 2_macros 3_pins 4_grid 5_taps 6_scan_swap 7_place 8_scan_stitch 9_repair
+stage-floorplan: $(patsubst %,$(STAGE_DIR)/%.png,$(wordlist 1,4,$(STAGE_STEPS)))
+stage-place: $(patsubst %,$(STAGE_DIR)/%.png,$(STAGE_STEPS))
 
 # hold the placed stage to its floorplan and scan targets
 stage_check = $(STAGE_ENV) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def DEF=$(1) CHAINS=$(2) \
