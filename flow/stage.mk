@@ -58,3 +58,5 @@ stage-check-cases: $(STAGE_DIR)/9_repair.odb
 	$(call stage_case,pin_on_outer_edge,pin_sides,$(STAGE_DIR)/cases/pin_on_outer_edge.def,$(STAGE_DIR)/scan_chains.txt)
 	@awk -f tests/cases/chain_mixed_clocks.awk $(STAGE_DIR)/scan_chains.txt > $(STAGE_DIR)/cases/chain_mixed_clocks.txt
 	$(call stage_case,chain_mixed_clocks,chain 0,$(STAGE_DIR)/9_repair.def,$(STAGE_DIR)/cases/chain_mixed_clocks.txt)
+	@sed -f tests/cases/supply_unconnected.sed $(STAGE_DIR)/9_repair.def > $(STAGE_DIR)/cases/supply_unconnected.def
+	$(call stage_case,supply_unconnected,supplies,$(STAGE_DIR)/cases/supply_unconnected.def,$(STAGE_DIR)/scan_chains.txt)

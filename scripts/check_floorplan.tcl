@@ -239,6 +239,22 @@ dict for {name y} $pin_y {
 result pin_straps [expr {[llength $crowded] == 0 && [llength $straps] > 0}] \
   "[llength $straps] M6 straps, [llength $crowded] M6 pins on them [lrange $crowded 0 3]"
 
+# supplies: every power and ground pin on its net, macros included
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {[llength $loose] == 0}] "[llength $loose] supply pins off their net [lrange $loose 0 3]"
+
 # taps: every row holds one
 set tapped [dict create]
 foreach inst [$block getInsts] {

@@ -1,0 +1,2 @@
+# Leave every cell's VDD pin off the VDD net
+s/^\(    - VDD ( PIN VDD )\) ( \* VDD )/\1/
