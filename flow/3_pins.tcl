@@ -90,16 +90,11 @@ foreach inst [$block getInsts] {
 }
 
 # bands of the M6 straps, which pins must stay clear of; the offset places the first strap's centre line
-proc strap_bands {} {
-  global m6_width m6_spacing m6_pitch m6_offset strap_clearance core_bottom core_top
-  set bands {}
-  set pair [expr {2 * $m6_width + $m6_spacing}]
-  for {set y [expr {$core_bottom + $m6_offset - $m6_width / 2}]} {$y < $core_top} {set y [expr {$y + $m6_pitch}]} {
-    lappend bands [list [expr {$y - $strap_clearance}] [expr {$y + $pair + $strap_clearance}]]
-  }
-  return $bands
+set m6_bands {}
+set strap_pair [expr {2 * $m6_width + $m6_spacing}]
+for {set y [expr {$core_bottom + $m6_offset - $m6_width / 2}]} {$y < $core_top} {set y [expr {$y + $m6_pitch}]} {
+  lappend m6_bands [list [expr {$y - $strap_clearance}] [expr {$y + $strap_pair + $strap_clearance}]]
 }
-set m6_bands [strap_bands]
 
 # free track positions of a layer within a span
 proc pin_slots {layer_name low high} {
