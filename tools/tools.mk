@@ -1,0 +1,18 @@
+# Tools and their options
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_STAGE := $(SYNTH) $(SYNTH_SCRIPT) -top adf_stage
+SYNTH_TOP := $(SYNTH) $(SYNTH_SCRIPT) -top adf_top -blackbox adf_stage
+
+# Equivalence, with the reference written by synthesis
+EQUIV := eqcheck
+EQUIV_SCRIPT := tools/eqcheck.tcl
+EQUIV_STAGE := tclsh $(EQUIV_SCRIPT) -top adf_stage
+
+# Place and route
+LAYOUT := laypnr
+
+# Simulation
+SIM := poppy
