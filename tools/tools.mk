@@ -12,7 +12,7 @@ EQUIV_SCRIPT := tools/eqcheck.tcl
 EQUIV_STAGE := tclsh $(EQUIV_SCRIPT) -top adf_stage
 
 # Place and route
-LAYOUT := laypnr
+PNR := laypnr
 
 # Simulation
 SIM := poppy
