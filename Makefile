@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/top.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
+OPENROAD ?= openroad
 SYN ?= build/syn
 FIELD_W ?=
 WIDTH_DEFINE = $(if $(FIELD_W),-define ADF_FIELD_W=$(FIELD_W))
@@ -22,10 +23,10 @@ $(SYN)/adf_top/synth.v: $(RTL) constraints/adf_top.sdc $(SYNTH_SCRIPT)
 	$(SYNTH_TOP) -out $(@D) $(WIDTH_DEFINE)
 
 # Equivalence of the last stage netlist with the RTL
-STAGE_NETLIST ?= $(SYN)/adf_stage/synth.v
+EQ_NETLIST ?= $(SYN)/adf_stage/synth.v
 
-eqcheck-stage: $(SYN)/adf_stage/synth.v $(STAGE_NETLIST)
-	$(EQUIV_STAGE) -netlist $(STAGE_NETLIST) -stages $(SYN)/adf_stage/stages -work build/eq/adf_stage
+eqcheck-stage: $(SYN)/adf_stage/synth.v $(EQ_NETLIST)
+	$(EQUIV_STAGE) -netlist $(EQ_NETLIST) -stages $(SYN)/adf_stage/stages -work build/eq/adf_stage
 
 # Lint of both levels at every accepted field width
 LINT := verilator --lint-only -Irtl
