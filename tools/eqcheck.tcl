@@ -62,6 +62,10 @@ if {$scan eq "yes"} {
     regsub {(\mmodule\s+\S+\s*\()\s*scan_out\s*,} $text {\1} text
     regsub {\moutput(\s*\[[^\]]*\])?\s+scan_out\s*;} $text {wire\1 scan_out;} text
 }
+
+# Drop tap, fill and decap cells, which have no function and no Liberty view
+set physical [regsub -all {\m(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\)\s*;} $text {} text]
+puts "eqcheck: $physical physical cells dropped"
 set handle [open $inputs/net.v w]
 puts -nonewline $handle $text
 close $handle
