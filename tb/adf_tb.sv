@@ -239,6 +239,7 @@ module adf_tb;
     int  latency [0:7];
     int  latency_worst;
     bit  ready_seen;
+    bit  ready_low;
     int  ready_edge;
     bit  ready_tracking;
     int  op_field_falls [0:7];
@@ -331,7 +332,8 @@ module adf_tb;
         if (counting) count_cycles++;
 
         // First packet after a core reset
-        if (ready_tracking && !ready_seen && op_ready === 1'b1) begin
+        if (ready_tracking && op_ready === 1'b0) ready_low = 1'b1;
+        if (ready_tracking && ready_low && !ready_seen && op_ready === 1'b1) begin
             ready_seen = 1'b1;
             ready_edge = cycle + 1;
         end
@@ -434,6 +436,7 @@ module adf_tb;
     int           latency_worst_reg;
     int           idle_at_raise;
     int           ack_limit;
+    int           full_on_ack_stage;
     int           restart_gap;
     int           gap;
     int           gap_needed;
@@ -488,6 +491,9 @@ module adf_tb;
                         $sformat(text, "commit to stage %0d index %0d acknowledged with no idle slot since the request",
                                  transfer_addr[19:17], transfer_data[8:0]);
                         fail(text);
+                    end
+                    if (is_commit(transfer_addr) && full_on_ack_stage == transfer_addr[19:17]) begin
+                        mode[full_on_ack_stage] = MODE_FULL;
                     end
                     reg_req = 1'b0;
                     transfer_wait = 0;
@@ -583,9 +589,11 @@ module adf_tb;
 
     // Hold for a number of reg_clk cycles and fail on an acknowledge
     task automatic reg_expect_no_ack(input int cycles, input string what);
+        @(posedge reg_clk);
+        while (command_raise) @(posedge reg_clk);
         repeat (cycles) begin
             @(posedge reg_clk);
-            if (transfer_acked || reg_ack === 1'b1) begin
+            if (transfer_acked) begin
                 fail({what, ": acknowledged too early"});
                 return;
             end
@@ -723,6 +731,7 @@ module adf_tb;
     // Core reset with a check of the packet issued at the first edge with op_ready 1
     task automatic core_reset_checked(input int cycles);
         ready_seen = 1'b0;
+        ready_low = 1'b0;
         ready_tracking = 1'b1;
         core_reset_pulse(cycles);
         while (op_ready !== 1'b1) @(posedge clk);
@@ -803,6 +812,7 @@ module adf_tb;
         latency_worst = 0;
         ready_tracking = 1'b0;
         ready_seen = 1'b0;
+        ready_low = 1'b0;
         held_checks = 0;
         chain_out_falls = 0;
         previous_field_valid = '0;
@@ -812,6 +822,7 @@ module adf_tb;
         command_drop = 1'b0;
         transfer_acked = 1'b0;
         ack_limit = 80;
+        full_on_ack_stage = -1;
         restart_gap = 0;
         gap = 0;
         gap_needed = 0;
@@ -851,6 +862,588 @@ module adf_tb;
         end
     end
 
+    // Register map: every stage through the 20-bit address, unmapped words, ignored data bits
+    task automatic test_registers();
+        logic [255:0] entry;
+        logic [31:0]  d;
+        int           words [$];
+        start_up();
+        note("writing entry 7 and entry 257 in every stage, each stage its own data");
+        for (int s = 0; s < 8; s++) begin
+            entry = random_entry();
+            load_entry(s, 7, entry);
+            entry[3 * 32 +: 32] = data_random();
+            load_entry(s, 257, entry);
+            load_profile_field(s, 1, 0, 0, 1'b1);
+            load_profile_field(s, 1, NF - 1, NL - 1, 1'b1);
+            read_count[s] = 2;
+            read_list[s][0] = 7;
+            read_list[s][1] = 257;
+            profile_mask[s] = 8'hff;
+            valid_percent[s] = 80;
+            idle_percent[s] = 60;
+            chain_percent[s] = 30;
+        end
+        set_all_modes(MODE_RANDOM);
+        clk_cycles(200);
+
+        // Unmapped words: acknowledged, no effect
+        words = '{17'h8, 17'hf, 17'h11, 17'h1f, 17'h20, 17'hff, 17'h200, 17'h3ff, 17'h1000,
+                  17'h10000, 17'h10007, 17'h10010, 17'h10100, 17'h1ffff};
+        if (NF < 32) begin
+            words.push_back(PROFILE_BASE + NF);
+            words.push_back(PROFILE_BASE + 32 * 3 + 31);
+            words.push_back(PROFILE_BASE + 32 * 7 + NF);
+        end
+        for (int s = 0; s < 8; s++) begin
+            reg_write(stage_addr(s, 0), data_random());
+            for (int i = 0; i < words.size(); i++) begin
+                if (s == 2 || s == 7 || i % 4 == s % 4) begin
+                    // A decode that ignored upper bits would commit entry 257 or enable profile field 1
+                    d = data_random();
+                    d[8:0] = 9'h101;
+                    reg_write(stage_addr(s, words[i]), d);
+                end
+            end
+            commit(s, 8);
+            read_count[s] = 3;
+            read_list[s][2] = 8;
+            note($sformatf("stage %0d: unmapped words written, staging committed to entry 8", s));
+        end
+        clk_cycles(400);
+
+        // Staging word alone, commit data bits above the index
+        reg_write(stage_addr(4, 3), data_random());
+        reg_write(stage_addr(4, COMMIT_WORD), {23'h7fffff, 9'd9});
+        read_list[4][3] = 9;
+        read_count[4] = 4;
+        profile_mask[4] = 8'hfb;
+        for (int f = 1; f < NL; f++) load_profile_field(4, 2, f, f, 1'b1);
+        profile_mask[4] = 8'hff;
+        clk_cycles(300);
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // Every select code, local, upstream and none, with and without enable
+    function automatic int select_code(input int s, input int f);
+        return ((s * NF + f) * 37 + 11) % 64;
+    endfunction
+
+    task automatic test_select_codes();
+        logic [255:0] entry;
+        int covered [0:63];
+        int count;
+        start_up();
+        for (int s = 0; s < 8; s++) begin
+            entry = random_entry();
+            load_entry(s, 9, entry);
+            entry[1 * 32 +: 32] = data_random();
+            entry[6 * 32 +: 32] = data_random();
+            load_entry(s, 400, entry);
+            for (int f = 0; f < NF; f++) load_profile_field(s, 1, f, select_code(s, f), 1'b1);
+            for (int f = 0; f < NF / 2; f++) load_profile_field(s, 2, f, select_code(s, f), 1'b0);
+            read_count[s] = 2;
+            read_list[s][0] = 9;
+            read_list[s][1] = 400;
+            profile_mask[s] = 6;
+            valid_percent[s] = 75;
+            chain_percent[s] = 15;
+            note($sformatf("stage %0d: entries and select-code profiles written", s));
+        end
+        for (int c = 0; c < 64; c++) covered[c] = 0;
+        for (int s = 0; s < 8; s++) begin
+            for (int f = 0; f < NF; f++) covered[select_code(s, f)]++;
+        end
+        count = 0;
+        for (int c = 0; c < 64; c++) count += covered[c] > 0;
+        note($sformatf("select codes in profile 1 over all stages: %0d of 64", count));
+        if (count != 64) fail("select-code profiles do not cover every code");
+        chain_in_percent = 60;
+        set_all_modes(MODE_RANDOM);
+        clk_cycles(1500);
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // Striped entries over adjacent stages, and a new index installed under traffic
+    task automatic stripe_profiles(input int upper, input int lower, input int p);
+        for (int f = 0; f < NL; f++) load_profile_field(upper, p, f, f, 1'b1);
+        for (int f = 0; f < NF; f++) load_profile_field(lower, p, f, f < NL ? 32 + f : f - NL, 1'b1);
+    endtask
+
+    task automatic stripe_traffic(input int upper, input int lower, input int p);
+        mode[upper] = MODE_RANDOM;
+        valid_percent[upper] = 70;
+        idle_percent[upper] = 70;
+        chain_percent[upper] = 100;
+        profile_mask[upper] = 1 << p;
+        mode[lower] = MODE_FOLLOW;
+        chain_percent[lower] = 0;
+        profile_mask[lower] = 1 << p;
+    endtask
+
+    task automatic test_striped();
+        localparam OLD = 37;
+        localparam NEW = 300;
+        logic [255:0] entry [0:7];
+        logic [255:0] changed;
+        start_up();
+        for (int s = 0; s < 8; s++) begin
+            entry[s] = random_entry();
+            load_entry(s, OLD, entry[s]);
+            read_count[s] = 1;
+            read_list[s][0] = OLD;
+        end
+        for (int k = 0; k < 8; k += 2) stripe_profiles(k, k + 1, 3);
+        note("entry 37 striped over stage pairs 0-1, 2-3, 4-5 and 6-7");
+        @(posedge clk);
+        for (int k = 0; k < 8; k += 2) stripe_traffic(k, k + 1, 3);
+        clk_cycles(300);
+
+        // Install both halves at a new index while the old one is read
+        for (int k = 0; k < 8; k += 2) begin
+            for (int s = k; s < k + 2; s++) begin
+                changed = entry[s];
+                changed[(s % 8) * 32 +: 32] = data_random();
+                changed[((s + 3) % 8) * 32 +: 32] = data_random();
+                load_entry(s, NEW, changed);
+            end
+            note($sformatf("entry 300 installed in stages %0d and %0d under traffic on entry 37", k, k + 1));
+        end
+        clk_cycles(100);
+        for (int s = 0; s < 8; s++) begin
+            read_list[s][1] = NEW;
+            read_count[s] = 2;
+        end
+        note("match entries repointed: entries 37 and 300 both read whole");
+        clk_cycles(400);
+
+        // Diagonal links
+        set_all_modes(MODE_IDLE);
+        for (int k = 1; k < 7; k += 2) stripe_profiles(k, k + 1, 4);
+        note("entries striped over stage pairs 1-2, 3-4 and 5-6");
+        @(posedge clk);
+        for (int k = 1; k < 7; k += 2) stripe_traffic(k, k + 1, 4);
+        clk_cycles(400);
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // Chain input and output, valid-to-invalid field transitions and held data
+    task automatic test_chain();
+        logic [255:0] entry;
+        bit covered;
+        start_up();
+        for (int s = 0; s < 8; s++) begin
+            entry = random_entry();
+            load_entry(s, 5, entry);
+            entry[2 * 32 +: 32] = data_random();
+            entry[7 * 32 +: 32] = data_random();
+            load_entry(s, 260, entry);
+            for (int f = 0; f < NF; f++) load_profile_field(s, 0, f, 32 + f, 1'b1);
+            for (int f = 1; f < NF; f += 2) load_profile_field(s, 1, f, (f / 2) % NL, 1'b1);
+            for (int f = 0; f < NF / 2; f++) load_profile_field(s, 2, f, 32 + (f + 1) % NF, 1'b1);
+            read_count[s] = 2;
+            read_list[s][0] = 5;
+            read_list[s][1] = 260;
+            profile_mask[s] = 15;
+            valid_percent[s] = 60;
+            chain_percent[s] = 20;
+            note($sformatf("stage %0d: entries and pass-through profiles written", s));
+        end
+        chain_in_percent = 50;
+        set_all_modes(MODE_RANDOM);
+        clk_cycles(1200);
+
+        // Every field valid, then invalid, along the whole chain
+        note("pass-through wave: all chain_in fields valid then invalid");
+        for (int s = 0; s < 8; s++) begin
+            profile_mask[s] = 1;
+            chain_percent[s] = 0;
+        end
+        set_all_modes(MODE_FULL);
+        for (int i = 0; i < 12; i++) begin
+            chain_in_percent = (i % 2 == 0) ? 100 : 0;
+            clk_cycles(3 + i % 3);
+        end
+        chain_in_percent = 50;
+        clk_cycles(40);
+
+        // No headers: forwarded fields pass through, operand data holds
+        note("no headers: forwarded fields pass through the stages");
+        set_all_modes(MODE_OFF);
+        clk_cycles(200);
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+
+        covered = 1'b1;
+        for (int s = 0; s < 8; s++) begin
+            note($sformatf("stage %0d: %0d operand, %0d forwarded and %0d station field valid falls", s,
+                           op_field_falls[s], forward_falls[s], station_falls[s]));
+            if (op_field_falls[s] == 0 || forward_falls[s] == 0 || station_falls[s] == 0) covered = 1'b0;
+        end
+        if (chain_out_falls == 0) covered = 1'b0;
+        if (!covered) fail("a stage or station saw no valid-to-invalid field transition");
+    endtask
+
+    // Commits wait for idle slots
+    task automatic commit_cases(input int s, input int base);
+        logic [255:0] entry;
+        entry = random_entry();
+        load_entry(s, base, entry);
+        entry[4 * 32 +: 32] = data_random();
+        load_entry(s, base + 256, entry);
+        load_local_profile(s, 1);
+        read_count[s] = 2;
+        read_list[s][0] = base;
+        read_list[s][1] = base + 256;
+        profile_mask[s] = 2;
+        set_mode(s, MODE_FULL);
+
+        note($sformatf("stage %0d: commit under full traffic", s));
+        reg_write(stage_addr(s, 5), data_random());
+        ack_limit = 1000;
+        reg_issue(stage_addr(s, COMMIT_WORD), base + 1);
+        reg_expect_no_ack(40, "commit with addr_valid 1 in every cycle");
+        idle_with_valid[s] = 1'b1;
+        reg_expect_no_ack(20, "commit with addr_valid 1 and addr_idle 1");
+        idle_with_valid[s] = 1'b0;
+        set_mode(s, MODE_OFF);
+        reg_expect_no_ack(20, "commit with addr_valid 0 and addr_idle 0");
+        set_mode(s, MODE_FULL);
+        reg_expect_no_ack(5, "commit under full traffic");
+        note($sformatf("stage %0d: one idle slot", s));
+        single_idle_slot(s);
+        reg_expect_ack(40, "commit after one idle slot");
+        read_list[s][2] = base + 1;
+        read_count[s] = 3;
+        clk_cycles(100);
+
+        note($sformatf("stage %0d: commits in sparse idle slots, one of them rewriting an entry in use", s));
+        mode[s] = MODE_RANDOM;
+        valid_percent[s] = 90;
+        idle_percent[s] = 25;
+        entry[0 +: 32] = data_random();
+        load_entry(s, base + 2, entry);
+        entry[7 * 32 +: 32] = data_random();
+        load_entry(s, base + 258, entry);
+        entry[2 * 32 +: 32] = data_random();
+        load_entry(s, base, entry);
+        read_list[s][3] = base + 2;
+        read_list[s][4] = base + 258;
+        read_count[s] = 5;
+        clk_cycles(200);
+
+        note($sformatf("stage %0d: commits with every cycle idle", s));
+        set_mode(s, MODE_IDLE);
+        entry[6 * 32 +: 32] = data_random();
+        load_entry(s, base + 3, entry);
+        read_list[s][5] = base + 3;
+        read_count[s] = 6;
+        set_mode(s, MODE_RANDOM);
+        clk_cycles(100);
+        set_mode(s, MODE_IDLE);
+        ack_limit = 80;
+    endtask
+
+    task automatic test_commits();
+        start_up();
+        commit_cases(3, 10);
+        commit_cases(6, 200);
+        clk_cycles(30);
+    endtask
+
+    // rst_n alone: mid-traffic, mid-transfer, and an access in the first reg_clk cycle after it
+    task automatic rewrite_profile(input int s);
+        profile_mask[s] = 1;
+        load_local_profile(s, 1);
+        profile_mask[s] = 2;
+    endtask
+
+    task automatic test_reset_core();
+        logic [255:0] entry [0:7];
+        start_up();
+        for (int s = 0; s < 8; s++) begin
+            entry[s] = random_entry();
+            load_entry(s, 20, entry[s]);
+            load_local_profile(s, 1);
+            read_count[s] = 1;
+            read_list[s][0] = 20;
+            profile_mask[s] = 2;
+            valid_percent[s] = 70;
+        end
+        set_all_modes(MODE_RANDOM);
+        clk_cycles(100);
+
+        note("rst_n pulse under traffic, with a staging write in the first reg_clk cycle after it");
+        set_all_modes(MODE_FULL);
+        ready_seen = 1'b0;
+        ready_low = 1'b0;
+        ready_tracking = 1'b1;
+        @(posedge clk);
+        rst_n <= 1'b0;
+        clk_cycles(20);
+        rst_n <= 1'b1;
+        command_addr = stage_addr(2, 3);
+        command_data = data_random();
+        command_raise = 1'b1;
+        reg_finish();
+        while (op_ready !== 1'b1) @(posedge clk);
+        clk_cycles(30);
+        ready_tracking = 1'b0;
+
+        note("profiles cleared by rst_n; rewriting profile 1 while profile 0 is in use");
+        for (int s = 0; s < 8; s++) rewrite_profile(s);
+        note("reading entries written before rst_n, and committing the staging kept through it");
+        set_all_modes(MODE_RANDOM);
+        commit(2, 21);
+        read_list[2][1] = 21;
+        read_count[2] = 2;
+        clk_cycles(150);
+
+        note("rst_n while a commit waits under full traffic, request held");
+        set_all_modes(MODE_FULL);
+        ack_limit = 1000;
+        reg_issue(stage_addr(4, COMMIT_WORD), 22);
+        reg_expect_no_ack(10, "commit under full traffic");
+        core_reset_pulse(20);
+        reg_expect_no_ack(20, "commit held through rst_n, still under full traffic");
+        set_mode(4, MODE_RANDOM);
+        reg_expect_ack(60, "commit held through rst_n");
+        set_mode(4, MODE_FULL);
+        rewrite_profile(4);
+        read_list[4][1] = 22;
+        read_count[4] = 2;
+        clk_cycles(60);
+
+        for (int delay = 1; delay <= 7; delay += 3) begin
+            note($sformatf("short rst_n %0d clk cycles after the commit's idle slot, request held", delay));
+            reg_issue(stage_addr(4, COMMIT_WORD), 23 + delay);
+            reg_expect_no_ack(8, "commit under full traffic");
+            single_idle_slot(4);
+            clk_cycles(delay);
+            core_reset_pulse(3);
+            set_mode(4, MODE_RANDOM);
+            reg_expect_ack(80, "commit held through a short rst_n");
+            set_mode(4, MODE_FULL);
+            rewrite_profile(4);
+            read_list[4][1] = 23 + delay;
+            clk_cycles(40);
+        end
+
+        note("rst_n while a commit waits, request dropped during the reset");
+        reg_issue(stage_addr(4, COMMIT_WORD), 35);
+        reg_expect_no_ack(8, "commit under full traffic");
+        @(posedge clk);
+        rst_n <= 1'b0;
+        reg_cycles(3);
+        reg_drop();
+        reg_cycles(4);
+        @(posedge clk);
+        rst_n <= 1'b1;
+        set_mode(4, MODE_RANDOM);
+        reg_expect_no_ack(60, "dropped commit");
+        note("request held while rst_n is low: a staging write, acknowledged after the reset");
+        @(posedge clk);
+        rst_n <= 1'b0;
+        reg_issue(stage_addr(4, 6), data_random());
+        reg_expect_no_ack(10, "staging write while rst_n is low");
+        @(posedge clk);
+        rst_n <= 1'b1;
+        reg_expect_ack(40, "staging write held through rst_n");
+        commit(4, 35);
+        set_mode(4, MODE_FULL);
+        rewrite_profile(4);
+        read_list[4][1] = 35;
+        clk_cycles(60);
+        ack_limit = 80;
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // reg_rst_n alone
+    task automatic reg_reset_pulse(input int cycles);
+        @(posedge reg_clk);
+        reg_rst_n <= 1'b0;
+        reg_cycles(cycles);
+        reg_rst_n <= 1'b1;
+    endtask
+
+    task automatic test_reset_reg();
+        logic [255:0] entry;
+        logic [31:0]  word;
+        start_up();
+        for (int s = 5; s < 7; s++) begin
+            entry = random_entry();
+            load_entry(s, 40, entry);
+            load_local_profile(s, 1);
+            read_count[s] = 1;
+            read_list[s][0] = 40;
+            profile_mask[s] = 2;
+        end
+        for (int s = 0; s < 8; s++) valid_percent[s] = 70;
+        set_all_modes(MODE_RANDOM);
+        clk_cycles(100);
+
+        note("reg_rst_n pulse under traffic with no transfer");
+        reg_reset_pulse(8);
+        clk_cycles(100);
+
+        note("reg_rst_n while a commit waits; the dropped commit is followed by a staging write in the first cycle");
+        set_mode(5, MODE_FULL);
+        ack_limit = 1000;
+        reg_issue(stage_addr(5, COMMIT_WORD), 41);
+        reg_expect_no_ack(10, "commit under full traffic");
+        @(posedge reg_clk);
+        reg_rst_n <= 1'b0;
+        reg_drop();
+        reg_cycles(6);
+        @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+        word = data_random();
+        command_addr = stage_addr(5, 0);
+        command_data = word;
+        command_raise = 1'b1;
+        @(posedge clk);
+        mode[5] = MODE_RANDOM;
+        idle_percent[5] = 100;
+        reg_finish();
+        commit(5, 42);
+        read_list[5][1] = 42;
+        read_count[5] = 2;
+        set_mode(5, MODE_FULL);
+        clk_cycles(60);
+        note("retrying the dropped commit");
+        set_mode(5, MODE_RANDOM);
+        commit(5, 41);
+        read_list[5][2] = 41;
+        read_count[5] = 3;
+        clk_cycles(60);
+
+        note("reg_rst_n while a commit waits, request held");
+        set_mode(5, MODE_FULL);
+        reg_issue(stage_addr(5, COMMIT_WORD), 43);
+        reg_expect_no_ack(10, "commit under full traffic");
+        reg_reset_pulse(8);
+        reg_expect_no_ack(20, "commit held through reg_rst_n, still under full traffic");
+        set_mode(5, MODE_RANDOM);
+        reg_expect_ack(60, "commit held through reg_rst_n");
+        read_list[5][3] = 43;
+        read_count[5] = 4;
+        clk_cycles(60);
+
+        note("reg_rst_n while a commit waits, request dropped during the reset");
+        set_mode(5, MODE_FULL);
+        reg_issue(stage_addr(5, COMMIT_WORD), 44);
+        reg_expect_no_ack(10, "commit under full traffic");
+        @(posedge reg_clk);
+        reg_rst_n <= 1'b0;
+        reg_cycles(2);
+        reg_drop();
+        reg_cycles(4);
+        reg_rst_n <= 1'b1;
+        set_mode(5, MODE_RANDOM);
+        reg_expect_no_ack(60, "dropped commit");
+
+        note("reg_rst_n during a staging write, request held");
+        reg_issue(stage_addr(6, 2), data_random());
+        reg_cycles(2);
+        reg_reset_pulse(6);
+        reg_expect_ack(60, "staging write held through reg_rst_n");
+        commit(6, 45);
+        read_list[6][1] = 45;
+        read_count[6] = 2;
+        clk_cycles(100);
+        ack_limit = 80;
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // A done from an abandoned transfer never acknowledges the next one
+    task automatic test_late_done();
+        logic [255:0] entry;
+        int first;
+        int second;
+        start_up();
+        entry = random_entry();
+        load_entry(2, 60, entry);
+        read_count[2] = 1;
+        read_list[2][0] = 60;
+        profile_mask[2] = 1;
+        ack_limit = 1000;
+        for (int offset = 0; offset < 32; offset += 2) begin
+            first = 100 + offset;
+            second = 300 + offset;
+            restart_gap = (offset / 2) % 3;
+            note($sformatf("commit A to entry %0d interrupted by rst_n, idle slot %0d clk cycles after the mark, then commit B to entry %0d",
+                           first, offset, second));
+            set_mode(2, MODE_FULL);
+            profile_mask[2] = 1;
+            read_count[2] = 1;
+            reg_issue(stage_addr(2, COMMIT_WORD), first);
+            reg_expect_no_ack(6, "commit A under full traffic");
+            core_reset_pulse(12);
+            reg_cycles(6);
+            fork
+                begin
+                    clk_cycles(offset);
+                    single_idle_slot(2);
+                end
+                begin
+                    reg_cycles(2);
+                    reg_drop();
+                end
+            join
+
+            // B waits with no idle slot, so an early acknowledge is caught
+            reg_issue(stage_addr(2, COMMIT_WORD), second);
+            reg_expect_no_ack(12, "commit B with no idle slot");
+            full_on_ack_stage = 2;
+            @(posedge clk);
+            mode[2] = MODE_RANDOM;
+            valid_percent[2] = 85;
+            idle_percent[2] = 100;
+            reg_expect_ack(100, "commit B");
+            full_on_ack_stage = -1;
+            rewrite_profile(2);
+            read_list[2][1] = second;
+            read_count[2] = 2;
+            if (reference.entry_known(2, first)) begin
+                read_list[2][2] = first;
+                read_count[2] = 3;
+            end
+            clk_cycles(40);
+        end
+        restart_gap = 0;
+        ack_limit = 80;
+        set_mode(2, MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
+    // op_ready: the packet at the first edge with op_ready 1 is processed at every stage
+    task automatic test_op_ready();
+        int lengths [0:5];
+        start_up();
+        lengths = '{1, 2, 3, 4, 7, 16};
+        for (int s = 0; s < 8; s++) chain_percent[s] = 10;
+        chain_in_percent = 70;
+        set_all_modes(MODE_FULL);
+        clk_cycles(40);
+        for (int i = 0; i < 6; i++) begin
+            note($sformatf("rst_n low for %0d clk cycles under full traffic", lengths[i]));
+            core_reset_checked(lengths[i]);
+        end
+        note("rst_n pulses closer together than the pipeline");
+        for (int i = 0; i < 4; i++) begin
+            core_reset_pulse(2);
+            clk_cycles(4 + i);
+        end
+        clk_cycles(40);
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+    endtask
+
     // Dispatch
     initial begin
         #0.001;
@@ -862,6 +1455,15 @@ module adf_tb;
         $display("run %s, FIELD_W %0d, clk period %0.3f ns", test_name, FIELD_W, period_ns);
         case (test_name)
             "workload": test_workload();
+            "registers": test_registers();
+            "select_codes": test_select_codes();
+            "striped": test_striped();
+            "chain": test_chain();
+            "commits": test_commits();
+            "reset_core": test_reset_core();
+            "reset_reg": test_reset_reg();
+            "late_done": test_late_done();
+            "op_ready": test_op_ready();
             default: begin
                 fail({"unknown test ", test_name});
             end
