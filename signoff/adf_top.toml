@@ -1,0 +1,41 @@
+# Partinico-ADF top with spine
+include = ["signoff/adf_top.limits.toml", "signoff/adf_top.budgets.toml"]
+design = "designs/adf_top.json"
+patience = 4
+
+[files]
+synth = "build/syn/adf_top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adf_top.sdc"]
+vars = { ADF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adf_top.sdc"]
+vars = { ADF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "adf_stage"
+lef = "build/views/adf_stage.lef"
+gds = "build/stage/final.gds"
+lib = { slow = "build/views/adf_stage_slow.lib", typical = "build/views/adf_stage_typical.lib", fast = "build/views/adf_stage_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized once at the spine centre"
