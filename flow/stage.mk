@@ -60,3 +60,30 @@ stage-check-cases: $(STAGE_DIR)/9_repair.odb
 	$(call stage_case,chain_mixed_clocks,chain 0,$(STAGE_DIR)/9_repair.def,$(STAGE_DIR)/cases/chain_mixed_clocks.txt)
 	@sed -f tests/cases/supply_unconnected.sed $(STAGE_DIR)/9_repair.def > $(STAGE_DIR)/cases/supply_unconnected.def
 	$(call stage_case,supply_unconnected,supplies,$(STAGE_DIR)/cases/supply_unconnected.def,$(STAGE_DIR)/scan_chains.txt)
+
+# gate placement on constraints, endpoints, legality and supplies in both modes
+STAGE_GATE_FAILS = not found|unconstrained endpoint|unclocked|no clock|combinational loop|ERROR|Error|not connected|unconnected
+.PHONY: stage-place-checks
+stage-place-checks: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
+	@for mode in func shift; do \
+		echo "place checks: mode $$mode"; \
+		$(STAGE_ENV) ADF_MODE=$$mode $(PNR) flow/place_checks.tcl > $(STAGE_DIR)/place_checks_$$mode.log 2>&1 \
+			|| { tail -20 $(STAGE_DIR)/place_checks_$$mode.log; exit 1; }; \
+		if grep -E '$(STAGE_GATE_FAILS)' $(STAGE_DIR)/place_checks_$$mode.log; then \
+			echo "place checks: mode $$mode FAILED"; exit 1; fi; \
+		grep -q '^place checks done' $(STAGE_DIR)/place_checks_$$mode.log || { echo "place checks: mode $$mode did not finish"; exit 1; }; \
+		echo "place checks: mode $$mode passed"; \
+	done
+
+# run the gate on bad constraints and require it to fail
+.PHONY: stage-place-checks-cases
+stage-place-checks-cases: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
+	@mkdir -p $(STAGE_DIR)/cases
+	@for case in sdc_unmatched_port sdc_operand_unconstrained; do \
+		sed -f tests/cases/$$case.sed $(STAGE_SDC) > $(STAGE_DIR)/cases/$$case.sdc; \
+		$(STAGE_ENV) SDC=$(STAGE_DIR)/cases/$$case.sdc ADF_MODE=func $(PNR) flow/place_checks.tcl \
+			> $(STAGE_DIR)/cases/$$case.log 2>&1; \
+		if grep -E '$(STAGE_GATE_FAILS)' $(STAGE_DIR)/cases/$$case.log | head -2; then \
+			echo "case $$case: failed as it must"; \
+		else echo "case $$case: the gate did not fail"; exit 1; fi; \
+	done
