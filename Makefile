@@ -1,5 +1,7 @@
 # Partinico-ADF
 
+.DEFAULT_GOAL := lint
+
 include tools/tools.mk
 -include flow/stage.mk
 -include flow/top.mk
@@ -10,7 +12,11 @@ SYN ?= build/syn
 FIELD_W ?=
 WIDTH_DEFINE = $(if $(FIELD_W),-define ADF_FIELD_W=$(FIELD_W))
 
-.PHONY: synth-stage synth-top eqcheck-stage lint
+.PHONY: synth-stage synth-top eqcheck-stage lint ci
+
+# Checks of every landing
+ci:
+	scripts/ci_steps.sh
 
 # Synthesis
 synth-stage: $(SYN)/adf_stage/synth.v
