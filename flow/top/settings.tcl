@@ -1,0 +1,45 @@
+# Top flow settings
+
+set_thread_count 4
+set top_dir $::env(TOP_DIR)
+set stage_master adf_stage
+set stage_pattern {^u_stage([0-7])$}
+
+# floorplan
+set site_name asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+set strip_width 5.0
+set channel_min 4.0
+set channel_max 10.0
+set end_rows 2
+# Share of the M5 and M7 tracks left to the spine's vertical wires after straps and pin access
+set spine_route_fill 0.55
+set spine_layers {M5 M7}
+
+# partitions
+set partition_halo 1.08
+
+# pins
+set side_pin_layers {M4 M6}
+set end_pin_layers {M3 M5 M7}
+set pin_margin 0.5
+set register_ports {reg_req reg_addr* reg_data* reg_ack reg_clk rst_n reg_rst_n}
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 1.0 pitch 21.6 offset 3.0}
+set m8_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
+set m9_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set strap_clearance 0.1
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.5
