@@ -44,7 +44,7 @@ top-check: $(TOP_DIR)/4_grid.odb
 # run the check on a bad floorplan and require it to fail on exactly those faults
 top-check-cases: $(TOP_DIR)/4_grid.odb
 	@mkdir -p $(TOP_DIR)/cases
-	@sed -f tests/cases/top_bad_floorplan.sed $(TOP_DIR)/4_grid.def > $(TOP_DIR)/cases/top_bad_floorplan.def
+	@awk -f tests/cases/top_bad_floorplan.awk $(TOP_DIR)/4_grid.def > $(TOP_DIR)/cases/top_bad_floorplan.def
 	@echo "case top_bad_floorplan: expecting FAIL orientation, channels, pin_layers"
 	@$(call top_check,$(TOP_DIR)/cases/top_bad_floorplan.def) > $(TOP_DIR)/cases/top_bad_floorplan.log 2>&1; \
 		status=$$?; grep -E '^FAIL' $(TOP_DIR)/cases/top_bad_floorplan.log; \

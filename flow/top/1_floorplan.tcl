@@ -57,7 +57,7 @@ set spine_min [expr {$spine_wires / ($tracks_per_um * $spine_route_fill)}]
 puts [format "spine: %d link and %d register wires, %.1f tracks/um on %s at %.0f%% fill: %.2f um" \
   $link_wires $register_wires $tracks_per_um [join $spine_layers /] [expr {100 * $spine_route_fill}] $spine_min]
 
-# make the row pitch a multiple of the rows and the horizontal tracks above M2
+# find the site of the rows
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} {
     break
@@ -65,18 +65,29 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set lattice [$site getHeight]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"
-      && [$layer getRoutingLevel] > 2 && [$layer getRoutingLevel] <= 7} {
-    set pitch [$layer getPitch]
-    set lattice [expr {$lattice / [gcd $lattice $pitch] * $pitch}]
+
+# make the row pitch a multiple of the track pitches of the partition's pin layers
+set lattice 1
+set pin_layers {}
+foreach mterm [$stage getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni $pin_layers} {
+        lappend pin_layers [$layer getName]
+        set pitch [$layer getPitch]
+        set lattice [expr {$lattice / [gcd $lattice $pitch] * $pitch}]
+      }
+    }
   }
 }
 set lattice_y [microns $lattice]
 set row_pitch [snap_up [expr {$stage_height + $channel_min}] $lattice_y]
 set channel [expr {$row_pitch - $stage_height}]
-puts [format "row lattice %.3f um, row pitch %.3f um" $lattice_y $row_pitch]
+puts [format "row lattice %.3f um from the pitches of %s, row pitch %.3f um" $lattice_y [join $pin_layers /] $row_pitch]
 if {$channel > $channel_max} {
   error [format "channel %.3f um exceeds %.1f um" $channel $channel_max]
 }

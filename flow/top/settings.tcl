@@ -10,7 +10,7 @@ set site_name asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
 set strip_width 5.0
-set channel_min 4.0
+set channel_min 5.0
 set channel_max 10.0
 set end_rows 2
 # Share of the M5 and M7 tracks left to the spine's vertical wires after straps and pin access
