@@ -1,6 +1,6 @@
 # Project checks: four-state reset, scan shift and threshold share
 
-.PHONY: fourstate fourstate-cases
+.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases
 
 # Four-state reset of both levels from the RTL
 FOURSTATE_DIR ?= build/fourstate
@@ -22,3 +22,42 @@ fourstate-cases:
 		if [ $$status -ne 0 ] && grep -q '^FAIL .*valid unknown' $(FOURSTATE_DIR)/cases/field_valid_gated.log; then \
 			echo "case field_valid_gated: failed as it must"; \
 		else echo "case field_valid_gated: the check did not fail on unknown valids"; exit 1; fi
+
+# Scan shift of a stitched netlist; the top adds its partition netlists in SCAN_MORE
+SCAN_NETLIST ?= build/stage/9_repair.v
+SCAN_CHAIN_FILE ?= build/stage/scan_chains.txt
+SCAN_TOP ?= adf_stage
+SCAN_MORE ?=
+SCAN_DIR ?= build/scan/$(SCAN_TOP)
+SCAN_CELL_DIR := build/scan/cells
+SCAN_CELL_SOURCE = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_RUN = SIM_GATES='$(SIM_GATES)' CELL_MODELS="$$(ls $(SCAN_CELL_DIR)/*.v)" scripts/scan/run.sh
+
+# Copy the kit's RVT cell models under the LVT and SLVT names too, since the flavours share each function
+$(SCAN_CELL_DIR)/models.done:
+	@test -d "$(SCAN_CELL_SOURCE)" || { echo "scan: FAIL, no cell models in $(SCAN_CELL_SOURCE)"; exit 1; }
+	@mkdir -p $(@D)
+	@for file in $(SCAN_CELL_SOURCE)/asap7sc7p5t_*.v $(SCAN_CELL_SOURCE)/empty.v; do \
+		for flavour in R L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$$(basename $$file .v)_$$flavour.v; \
+		done; \
+	done
+	@touch $@
+
+scan-shift: $(SCAN_CELL_DIR)/models.done
+	@$(SCAN_RUN) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR) $(SCAN_MORE)
+
+# Require swapped scan inputs and an open scan input to fail
+scan-shift-cases: $(SCAN_CELL_DIR)/models.done
+	@mkdir -p $(SCAN_DIR)/cases
+	@sed -f tests/cases/scan_in_swapped.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_in_swapped.v
+	@awk -f tests/cases/scan_chain_broken.awk $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_chain_broken.v
+	@for case in scan_in_swapped scan_chain_broken; do \
+		echo "case $$case: expecting chains to shift wrongly"; \
+		$(SCAN_RUN) $(SCAN_DIR)/cases/$$case.v $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR)/cases/$$case $(SCAN_MORE) \
+			> $(SCAN_DIR)/cases/$$case.log 2>&1; \
+		status=$$?; grep -E '^FAIL' $(SCAN_DIR)/cases/$$case.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL chain' $(SCAN_DIR)/cases/$$case.log; then \
+			echo "case $$case: failed as it must"; \
+		else echo "case $$case: the check did not fail on a chain"; exit 1; fi; \
+	done
