@@ -1,6 +1,6 @@
 # Project checks: four-state reset, scan shift and threshold share
 
-.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases
+.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases vt-share vt-share-cases
 
 # Four-state reset of both levels from the RTL
 FOURSTATE_DIR ?= build/fourstate
@@ -61,3 +61,21 @@ scan-shift-cases: $(SCAN_CELL_DIR)/models.done
 			echo "case $$case: failed as it must"; \
 		else echo "case $$case: the check did not fail on a chain"; exit 1; fi; \
 	done
+
+# SLVT share of a netlist, at most a quarter of the cells
+VT_NETLIST ?= build/stage/9_repair.v
+VT_SLVT_LIMIT := 25
+
+vt-share:
+	@tclsh scripts/vt/share.tcl $(VT_NETLIST) $(VT_SLVT_LIMIT)
+
+# Require a netlist with too many SLVT cells to fail
+vt-share-cases:
+	@mkdir -p build/vt/cases
+	@sed -f tests/cases/slvt_heavy.sed $(VT_NETLIST) > build/vt/cases/slvt_heavy.v
+	@echo "case slvt_heavy: expecting the SLVT share to fail"
+	@tclsh scripts/vt/share.tcl build/vt/cases/slvt_heavy.v $(VT_SLVT_LIMIT) > build/vt/cases/slvt_heavy.log 2>&1; \
+		status=$$?; cat build/vt/cases/slvt_heavy.log; \
+		if [ $$status -ne 0 ] && grep -q 'FAIL, SLVT share' build/vt/cases/slvt_heavy.log; then \
+			echo "case slvt_heavy: failed as it must"; \
+		else echo "case slvt_heavy: the check did not fail on the share"; exit 1; fi
