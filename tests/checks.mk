@@ -47,7 +47,7 @@ $(SCAN_CELL_DIR)/models.done:
 scan-shift: $(SCAN_CELL_DIR)/models.done
 	@$(SCAN_RUN) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR) $(SCAN_MORE)
 
-# Require swapped scan inputs and an open scan input to fail
+# Require swapped scan inputs, an open scan input and a chain ending on a synchronizer first stage to fail
 scan-shift-cases: $(SCAN_CELL_DIR)/models.done
 	@mkdir -p $(SCAN_DIR)/cases
 	@sed -f tests/cases/scan_in_swapped.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_in_swapped.v
@@ -61,6 +61,14 @@ scan-shift-cases: $(SCAN_CELL_DIR)/models.done
 			echo "case $$case: failed as it must"; \
 		else echo "case $$case: the check did not fail on a chain"; exit 1; fi; \
 	done
+	@awk -f tests/cases/scan_ends_on_first_stage.awk $(SCAN_NETLIST) $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_ends_on_first_stage.v
+	@echo "case scan_ends_on_first_stage: expecting a synchronizer first stage in a chain"
+	@$(SCAN_RUN) $(SCAN_DIR)/cases/scan_ends_on_first_stage.v $(SCAN_CHAIN_FILE) $(SCAN_TOP) \
+		$(SCAN_DIR)/cases/scan_ends_on_first_stage $(SCAN_MORE) > $(SCAN_DIR)/cases/scan_ends_on_first_stage.log 2>&1; \
+		status=$$?; grep -E 'FAIL' $(SCAN_DIR)/cases/scan_ends_on_first_stage.log; \
+		if [ $$status -ne 0 ] && grep -q 'synchronizer first stage' $(SCAN_DIR)/cases/scan_ends_on_first_stage.log; then \
+			echo "case scan_ends_on_first_stage: failed as it must"; \
+		else echo "case scan_ends_on_first_stage: the check did not fail on the first stage"; exit 1; fi
 
 # SLVT share of a netlist, at most a quarter of the cells
 VT_NETLIST ?= build/stage/9_repair.v

@@ -45,7 +45,7 @@ puts "chains: $cell_count cell instances in $netlist"
 
 # Walk back from scan_out to scan_in, counting flops and inversions
 proc trace_chain {in out} {
-    global driver pin_net
+    global driver pin_net first_stages
     set net "scan_out\[$out\]"
     set flops 0
     set inversions 0
@@ -65,6 +65,9 @@ proc trace_chain {in out} {
         lassign $driver($net) cell instance pin
         if {[regexp {^(SDF|DFF)} $cell]} {
             incr flops
+            if {[string match {*_sync.first_stage*} $instance]} {
+                lappend first_stages [string trimleft $instance "\\"]
+            }
             if {$pin eq "QN"} {
                 incr inversions
             }
@@ -85,6 +88,7 @@ proc trace_chain {in out} {
 }
 
 # Write the table that the bench includes
+set first_stages {}
 set width 0
 set lines {}
 set index 0
@@ -115,3 +119,11 @@ puts $channel [join $lines "\n"]
 puts $channel "end"
 close $channel
 puts "chains: table written to $output"
+
+# Keep synchronizer first stages out of every chain, so that no chain can end on one
+foreach instance $first_stages {
+    puts "chains: FAIL, synchronizer first stage $instance is in a chain"
+}
+if {[llength $first_stages] > 0} {
+    exit 1
+}

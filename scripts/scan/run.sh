@@ -29,10 +29,10 @@ mkdir -p "$work"
 echo "scan: tracing $chain_file in $netlist"
 tclsh scripts/scan/chains.tcl "$netlist" "$chain_file" "$work/scan_chains.vh" > "$work/chains.log" 2>&1
 status=$?
-grep -E 'warning|chains: [0-9]+ ' "$work/chains.log"
+grep -E 'warning|FAIL|chains: [0-9]+ ' "$work/chains.log"
 if [ $status -ne 0 ]; then
-    tail -5 "$work/chains.log"
-    echo "scan: FAIL, the chain table could not be written"
+    grep -v -E 'warning|FAIL|chains:' "$work/chains.log" | tail -3
+    echo "scan: FAIL in the chain trace"
     exit 1
 fi
 
