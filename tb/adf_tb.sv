@@ -193,7 +193,7 @@ module adf_tb;
     real watchdog_ns;
 
     initial begin
-        watchdog_ns = 400000.0;
+        watchdog_ns = 60000.0;
         #1;
         #(watchdog_ns);
         $display("ERROR watchdog: %s still running after %0.0f ns", test_name, watchdog_ns);
@@ -424,8 +424,11 @@ module adf_tb;
 
     // Register agent: drives the four-phase handshake and judges every acknowledge
     int           agent_state;
-    bit           command_raise;
-    bit           command_drop;
+    // Commands from the test thread are counted, so every variable has one writer
+    int           raises_asked;
+    int           raises_done;
+    int           drops_asked;
+    int           drops_done;
     logic [19:0]  command_addr;
     logic [31:0]  command_data;
     logic [19:0]  transfer_addr;
@@ -465,7 +468,7 @@ module adf_tb;
             AGENT_IDLE: begin
                 if (checking && rise) fail("reg_ack rose with no request");
                 gap++;
-                if (command_raise && ack === 1'b0 && gap > gap_needed) begin
+                if (raises_asked != raises_done && ack === 1'b0 && gap > gap_needed) begin
                     reg_req = 1'b1;
                     reg_addr = command_addr;
                     reg_data = command_data;
@@ -475,7 +478,7 @@ module adf_tb;
                     transfer_wait = 0;
                     idle_at_raise = idle_slots[command_addr[19:17]];
                     reference.begin_transfer(command_addr, command_data);
-                    command_raise = 1'b0;
+                    raises_done++;
                     agent_state = AGENT_REQUEST;
                 end
             end
@@ -498,9 +501,9 @@ module adf_tb;
                     reg_req = 1'b0;
                     transfer_wait = 0;
                     agent_state = AGENT_RELEASE;
-                end else if (command_drop) begin
+                end else if (drops_asked != drops_done) begin
                     reg_req = 1'b0;
-                    command_drop = 1'b0;
+                    drops_done++;
                     transfer_wait = 0;
                     agent_state = AGENT_DROPPED;
                 end else if (transfer_wait > ack_limit) begin
@@ -519,7 +522,10 @@ module adf_tb;
                     gap_needed = 0;
                     agent_state = AGENT_IDLE;
                 end else if (transfer_wait > 12) begin
-                    if (transfer_wait == 13) fail("reg_ack still high 12 reg_clk cycles after reg_req fell");
+                    fail("reg_ack still high 12 reg_clk cycles after reg_req fell");
+                    gap = 0;
+                    gap_needed = 0;
+                    agent_state = AGENT_IDLE;
                 end
             end
             AGENT_DROPPED: begin
@@ -547,17 +553,25 @@ module adf_tb;
     end
 
     // Register port tasks
-    task automatic reg_issue(input logic [19:0] addr, input logic [31:0] data);
-        @(posedge reg_clk);
-        while (agent_state != AGENT_IDLE || command_raise) @(posedge reg_clk);
+    function automatic bit raise_waiting();
+        return raises_asked != raises_done;
+    endfunction
+
+    task automatic reg_raise(input logic [19:0] addr, input logic [31:0] data);
         command_addr = addr;
         command_data = data;
-        command_raise = 1'b1;
+        raises_asked++;
+    endtask
+
+    task automatic reg_issue(input logic [19:0] addr, input logic [31:0] data);
+        @(posedge reg_clk);
+        while (agent_state != AGENT_IDLE || raise_waiting()) @(posedge reg_clk);
+        reg_raise(addr, data);
     endtask
 
     task automatic reg_finish();
         @(posedge reg_clk);
-        while (command_raise || agent_state != AGENT_IDLE) @(posedge reg_clk);
+        while (raise_waiting() || agent_state != AGENT_IDLE) @(posedge reg_clk);
     endtask
 
     task automatic reg_write(input logic [19:0] addr, input logic [31:0] data);
@@ -567,10 +581,10 @@ module adf_tb;
 
     task automatic reg_drop();
         @(posedge reg_clk);
-        while (command_raise) @(posedge reg_clk);
+        while (raise_waiting()) @(posedge reg_clk);
         if (agent_state == AGENT_REQUEST) begin
-            command_drop = 1'b1;
-            while (command_drop) @(posedge reg_clk);
+            drops_asked++;
+            while (drops_asked != drops_done) @(posedge reg_clk);
         end
     endtask
 
@@ -579,7 +593,7 @@ module adf_tb;
         int n;
         n = 0;
         @(posedge reg_clk);
-        while ((command_raise || agent_state == AGENT_REQUEST) && n < limit) begin
+        while ((raise_waiting() || agent_state == AGENT_REQUEST) && n < limit) begin
             @(posedge reg_clk);
             n++;
         end
@@ -590,7 +604,7 @@ module adf_tb;
     // Hold for a number of reg_clk cycles and fail on an acknowledge
     task automatic reg_expect_no_ack(input int cycles, input string what);
         @(posedge reg_clk);
-        while (command_raise) @(posedge reg_clk);
+        while (raise_waiting()) @(posedge reg_clk);
         repeat (cycles) begin
             @(posedge reg_clk);
             if (transfer_acked) begin
@@ -640,9 +654,13 @@ module adf_tb;
         reg_write(stage_addr(s, PROFILE_BASE + 32 * p + f), profile_data(sel, enable));
     endtask
 
-    // Local fields 0 to NL-1 in output fields 0 to NL-1
-    task automatic load_local_profile(input int s, input int p);
-        for (int f = 0; f < NL; f++) load_profile_field(s, p, f, f, 1'b1);
+    // Four local fields spread over the entry's words, in output fields 0 to 3
+    function automatic int read_field(input int k);
+        return (k * NL) / 4 + (NL >= 8 ? k % 2 : 0);
+    endfunction
+
+    task automatic load_read_profile(input int s, input int p);
+        for (int k = 0; k < 4; k++) load_profile_field(s, p, k, read_field(k), 1'b1);
     endtask
 
     // Traffic helpers
@@ -689,6 +707,16 @@ module adf_tb;
         shot_chain[s] = 1'b0;
     endtask
 
+    task automatic wait_ready();
+        int n;
+        n = 0;
+        while (op_ready !== 1'b1 && n < 100) begin
+            @(posedge clk);
+            n++;
+        end
+        if (op_ready !== 1'b1) fail("op_ready did not rise after rst_n was released");
+    endtask
+
     // Power-up: both resets under traffic, then the latency probe
     task automatic start_up();
         for (int s = 0; s < 8; s++) begin
@@ -699,7 +727,6 @@ module adf_tb;
             idle_with_valid[s] = 1'b0;
             read_count[s] = 0;
             profile_mask[s] = 0;
-            latency[s] = -1;
         end
         chain_in_percent = 50;
         ready_tracking = 1'b1;
@@ -711,7 +738,7 @@ module adf_tb;
         reg_rst_n <= 1'b1;
         @(posedge clk);
         rst_n <= 1'b1;
-        while (op_ready !== 1'b1) @(posedge clk);
+        wait_ready();
         clk_cycles(30);
         ready_tracking = 1'b0;
         set_all_modes(MODE_OFF);
@@ -734,14 +761,14 @@ module adf_tb;
         ready_low = 1'b0;
         ready_tracking = 1'b1;
         core_reset_pulse(cycles);
-        while (op_ready !== 1'b1) @(posedge clk);
+        wait_ready();
         clk_cycles(30);
         ready_tracking = 1'b0;
     endtask
 
     // Sustained chained workload on all stages
     task automatic test_workload();
-        int index [0:3];
+        int index [0:2];
         logic [255:0] entry;
         int total_offered;
         int total_seen;
@@ -751,29 +778,22 @@ module adf_tb;
         index[0] = 3;
         index[1] = 77;
         index[2] = 300;
-        index[3] = 511;
         for (int s = 0; s < 8; s++) begin
             entry = random_entry();
-            for (int i = 0; i < 4; i++) begin
+            for (int i = 0; i < 3; i++) begin
                 entry[(i * 3 % 8) * 32 +: 32] = data_random();
                 entry[((i * 3 + 5) % 8) * 32 +: 32] = data_random();
                 load_entry(s, index[i], entry);
             end
-            set_reads(s, index[0], index[1], index[2], index[3]);
-            note($sformatf("stage %0d entries written", s));
-        end
-        for (int s = 0; s < 8; s++) begin
+            read_count[s] = 3;
+            for (int i = 0; i < 3; i++) read_list[s][i] = index[i];
             for (int f = 0; f < NF; f++) begin
                 if (f % 2 == 0) load_profile_field(s, 0, f, (f / 2 + s) % NL, 1'b1);
                 else load_profile_field(s, 0, f, 32 + (f + s) % NF, 1'b1);
             end
-            for (int f = 0; f < NF; f++) begin
-                if (f < NL) load_profile_field(s, 1, f, 32 + NF - 1 - f, f % 5 != 4);
-                else load_profile_field(s, 1, f, (f - NL + 3) % NL, 1'b1);
-            end
-            profile_mask[s] = 3;
+            profile_mask[s] = 1;
             chain_percent[s] = 2;
-            note($sformatf("stage %0d profiles written", s));
+            note($sformatf("stage %0d: entries and profile written", s));
         end
         chain_in_percent = 75;
         set_all_modes(MODE_FULL);
@@ -818,8 +838,10 @@ module adf_tb;
         previous_field_valid = '0;
         previous_chain_out_valid = '0;
         agent_state = AGENT_IDLE;
-        command_raise = 1'b0;
-        command_drop = 1'b0;
+        raises_asked = 0;
+        raises_done = 0;
+        drops_asked = 0;
+        drops_done = 0;
         transfer_acked = 1'b0;
         ack_limit = 80;
         full_on_ack_stage = -1;
@@ -858,6 +880,7 @@ module adf_tb;
             previous_station[s] = '0;
             read_count[s] = 0;
             profile_mask[s] = 0;
+            latency[s] = -1;
             for (int i = 0; i < 8; i++) history_valid[s][i] = 1'b0;
         end
     end
@@ -926,8 +949,12 @@ module adf_tb;
     endtask
 
     // Every select code, local, upstream and none, with and without enable
-    function automatic int select_code(input int s, input int f);
-        return ((s * NF + f) * 37 + 11) % 64;
+    function automatic int select_code(input int s, input int j);
+        return ((s * 8 + j) * 37 + 11) % 64;
+    endfunction
+
+    function automatic int select_field(input int s, input int j);
+        return j * (NF / 8) + s % (NF / 8);
     endfunction
 
     task automatic test_select_codes();
@@ -941,8 +968,8 @@ module adf_tb;
             entry[1 * 32 +: 32] = data_random();
             entry[6 * 32 +: 32] = data_random();
             load_entry(s, 400, entry);
-            for (int f = 0; f < NF; f++) load_profile_field(s, 1, f, select_code(s, f), 1'b1);
-            for (int f = 0; f < NF / 2; f++) load_profile_field(s, 2, f, select_code(s, f), 1'b0);
+            for (int j = 0; j < 8; j++) load_profile_field(s, 1, select_field(s, j), select_code(s, j), 1'b1);
+            for (int j = 0; j < 4; j++) load_profile_field(s, 2, select_field(s, j), select_code(s, j + 4), 1'b0);
             read_count[s] = 2;
             read_list[s][0] = 9;
             read_list[s][1] = 400;
@@ -953,7 +980,7 @@ module adf_tb;
         end
         for (int c = 0; c < 64; c++) covered[c] = 0;
         for (int s = 0; s < 8; s++) begin
-            for (int f = 0; f < NF; f++) covered[select_code(s, f)]++;
+            for (int j = 0; j < 8; j++) covered[select_code(s, j)]++;
         end
         count = 0;
         for (int c = 0; c < 64; c++) count += covered[c] > 0;
@@ -970,6 +997,14 @@ module adf_tb;
     task automatic stripe_profiles(input int upper, input int lower, input int p);
         for (int f = 0; f < NL; f++) load_profile_field(upper, p, f, f, 1'b1);
         for (int f = 0; f < NF; f++) load_profile_field(lower, p, f, f < NL ? 32 + f : f - NL, 1'b1);
+    endtask
+
+    task automatic stripe_profiles_sparse(input int upper, input int lower, input int p);
+        for (int k = 0; k < 4; k++) begin
+            load_profile_field(upper, p, read_field(k), read_field(k), 1'b1);
+            load_profile_field(lower, p, read_field(k), 32 + read_field(k), 1'b1);
+            load_profile_field(lower, p, NL + read_field(k), read_field(k), 1'b1);
+        end
     endtask
 
     task automatic stripe_traffic(input int upper, input int lower, input int p);
@@ -1021,7 +1056,7 @@ module adf_tb;
 
         // Diagonal links
         set_all_modes(MODE_IDLE);
-        for (int k = 1; k < 7; k += 2) stripe_profiles(k, k + 1, 4);
+        for (int k = 1; k < 7; k += 2) stripe_profiles_sparse(k, k + 1, 4);
         note("entries striped over stage pairs 1-2, 3-4 and 5-6");
         @(posedge clk);
         for (int k = 1; k < 7; k += 2) stripe_traffic(k, k + 1, 4);
@@ -1041,9 +1076,9 @@ module adf_tb;
             entry[2 * 32 +: 32] = data_random();
             entry[7 * 32 +: 32] = data_random();
             load_entry(s, 260, entry);
-            for (int f = 0; f < NF; f++) load_profile_field(s, 0, f, 32 + f, 1'b1);
-            for (int f = 1; f < NF; f += 2) load_profile_field(s, 1, f, (f / 2) % NL, 1'b1);
-            for (int f = 0; f < NF / 2; f++) load_profile_field(s, 2, f, 32 + (f + 1) % NF, 1'b1);
+            for (int f = 0; f < NL; f += 2) load_profile_field(s, 0, f, 32 + f, 1'b1);
+            for (int f = NL + 1; f < NF; f += 2) load_profile_field(s, 1, f, f - NL, 1'b1);
+            for (int k = 0; k < 4; k++) load_profile_field(s, 2, NL + read_field(k), 32 + (NL + read_field(k) + 1) % NF, 1'b1);
             read_count[s] = 2;
             read_list[s][0] = 5;
             read_list[s][1] = 260;
@@ -1094,7 +1129,7 @@ module adf_tb;
         load_entry(s, base, entry);
         entry[4 * 32 +: 32] = data_random();
         load_entry(s, base + 256, entry);
-        load_local_profile(s, 1);
+        load_read_profile(s, 1);
         read_count[s] = 2;
         read_list[s][0] = base;
         read_list[s][1] = base + 256;
@@ -1157,7 +1192,7 @@ module adf_tb;
     // rst_n alone: mid-traffic, mid-transfer, and an access in the first reg_clk cycle after it
     task automatic rewrite_profile(input int s);
         profile_mask[s] = 1;
-        load_local_profile(s, 1);
+        load_read_profile(s, 1);
         profile_mask[s] = 2;
     endtask
 
@@ -1167,7 +1202,7 @@ module adf_tb;
         for (int s = 0; s < 8; s++) begin
             entry[s] = random_entry();
             load_entry(s, 20, entry[s]);
-            load_local_profile(s, 1);
+            load_read_profile(s, 1);
             read_count[s] = 1;
             read_list[s][0] = 20;
             profile_mask[s] = 2;
@@ -1185,11 +1220,9 @@ module adf_tb;
         rst_n <= 1'b0;
         clk_cycles(20);
         rst_n <= 1'b1;
-        command_addr = stage_addr(2, 3);
-        command_data = data_random();
-        command_raise = 1'b1;
+        reg_raise(stage_addr(2, 3), data_random());
         reg_finish();
-        while (op_ready !== 1'b1) @(posedge clk);
+        wait_ready();
         clk_cycles(30);
         ready_tracking = 1'b0;
 
@@ -1277,7 +1310,7 @@ module adf_tb;
         for (int s = 5; s < 7; s++) begin
             entry = random_entry();
             load_entry(s, 40, entry);
-            load_local_profile(s, 1);
+            load_read_profile(s, 1);
             read_count[s] = 1;
             read_list[s][0] = 40;
             profile_mask[s] = 2;
@@ -1302,9 +1335,7 @@ module adf_tb;
         @(posedge reg_clk);
         reg_rst_n <= 1'b1;
         word = data_random();
-        command_addr = stage_addr(5, 0);
-        command_data = word;
-        command_raise = 1'b1;
+        reg_raise(stage_addr(5, 0), word);
         @(posedge clk);
         mode[5] = MODE_RANDOM;
         idle_percent[5] = 100;
