@@ -16,3 +16,5 @@ PNR := laypnr
 
 # Simulation
 SIM := poppy
+SIM_RTL := $(SIM) sim --threads 4 --timescale 1ns/1ps
+SIM_GATES := $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify
