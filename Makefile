@@ -5,6 +5,7 @@
 include tools/tools.mk
 -include flow/stage.mk
 -include flow/top.mk
+-include tests/checks.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
