@@ -42,6 +42,9 @@ step stage-floorplan-check make stage-check
 step stage-floorplan-check-cases make stage-check-cases
 step stage-equivalence make eqcheck-stage EQ_NETLIST=build/stage/9_repair.v
 step stage-early signoff_step stage_early signoff/adf_stage.toml --early build/stage/9_repair.def
+step stage-scan-shift make scan-shift
+step stage-vt-share make vt-share
+step four-state make fourstate
 step top-synthesis make synth-top
 step top-early signoff_step top_early signoff/adf_top.toml --early build/syn/adf_top/synth.v
 
