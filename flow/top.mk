@@ -27,17 +27,21 @@ $(eval $(call top_step,1_floorplan,$(TOP_NETLIST) $(TOP_STAGE_LEF)))
 $(eval $(call top_step,2_partitions,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
 $(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
+$(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
+$(eval $(call top_step,6_stations,$(TOP_DIR)/5_taps.odb $(TOP_SDC)))
+$(eval $(call top_step,7_place,$(TOP_DIR)/6_stations.odb $(TOP_SDC)))
 
-.PHONY: top-floorplan
-TOP_STEPS = 1_floorplan 2_partitions 3_pins 4_grid
-top-floorplan: $(patsubst %,$(TOP_DIR)/%.png,$(TOP_STEPS))
+.PHONY: top-floorplan top-place
+TOP_STEPS = 1_floorplan 2_partitions 3_pins 4_grid 5_taps 6_stations 7_place
+top-floorplan: $(patsubst %,$(TOP_DIR)/%.png,$(wordlist 1,4,$(TOP_STEPS)))
+top-place: $(patsubst %,$(TOP_DIR)/%.png,$(TOP_STEPS))
 
 # hold the top to its floorplan: channels, orientations, pin sides and layers, routing and supply layers
-TOP_CHECK_DEF ?= $(TOP_DIR)/4_grid.def
+TOP_CHECK_DEF ?= $(TOP_DIR)/7_place.def
 top_check = $(TOP_ENV) DEF=$(1) $(OPENROAD) -exit -no_init scripts/top_check_floorplan.tcl
 
 .PHONY: top-check top-check-cases
-top-check: $(TOP_DIR)/4_grid.odb
+top-check: $(TOP_DIR)/7_place.odb
 	@$(call top_check,$(TOP_CHECK_DEF)) > $(TOP_DIR)/check.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL)|checks failed' $(TOP_DIR)/check.log; exit $$status
 

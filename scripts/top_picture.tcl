@@ -17,6 +17,17 @@ if {[info exists ::env(AREA)]} {
 } else {
   set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 }
+# hide the supply grid once cells are placed, so that they show
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+    incr placed_cells
+  }
+}
+set options {}
+if {$placed_cells > 10000} {
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
 set resolution [expr {max(([lindex $area 2] - [lindex $area 0]), ([lindex $area 3] - [lindex $area 1])) / 1400.0}]
-save_image -area $area -resolution $resolution $::env(PNG)
+save_image -area $area -resolution $resolution {*}$options $::env(PNG)
 puts "wrote $::env(PNG)"

@@ -9,6 +9,7 @@ set stage_pattern {^u_stage([0-7])$}
 set site_name asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
 set strip_width 5.0
 set channel_min 5.0
 set channel_max 10.0
@@ -40,6 +41,13 @@ set strap_clearance 0.1
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+
+# stations and port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_inset 1.5
+set decode_fence_depth 12.0
+set reset_fence_size 8.0
 
 # placement
 set place_density 0.5
