@@ -24,3 +24,16 @@ proc read_slow_liberty {} {
   }
   read_liberty $lib_dir/fakeram_256x64.lib
 }
+
+# read one corner's timing views (SS, TT or FF) into a named corner
+# The macro has a typical view only, so every corner takes that one.
+proc read_corner_liberty {corner process} {
+  global lib_dir vt_tags
+  foreach vt $vt_tags {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${date}.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}

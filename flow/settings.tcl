@@ -57,3 +57,14 @@ set sync_first_pattern {sync[./]first_stage}
 # crossbar compact and leaves room for the clock tree, repair and hold buffers.
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
+
+# clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The plan gives the partition 50 ps of the 100 ps skew over both levels.
+set cts_max_skew 30
+set clock_wire_layer M5
+# Each bank gate is fed from the tree level that brings its macros nearest to this lead ahead of
+# the register mean, which eases hold at the macro inputs.
+set macro_clock_lead 20
+set hold_margin 8

@@ -87,3 +87,12 @@ stage-place-checks-cases: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
 			echo "case $$case: failed as it must"; \
 		else echo "case $$case: the gate did not fail"; exit 1; fi; \
 	done
+
+# Stage partition flow from the clock tree to the final layout
+STAGE_CLOCK_REPORT = scripts/stage_clock_report.tcl
+$(eval $(call stage_step,10_cts,$(STAGE_DIR)/9_repair.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+$(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+
+.PHONY: stage-cts stage-groute
+stage-cts: $(STAGE_DIR)/10_cts.png
+stage-groute: $(STAGE_DIR)/11_groute.png

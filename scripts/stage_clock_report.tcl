@@ -1,0 +1,63 @@
+# Clock arrival report
+
+# arrival of a clock's rising edge at a pin, midway between early and late, or "" where it has none
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# clock pins of a clock's registers, apart from clock gates, and of its macros
+proc clock_sinks {clock} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      lappend macros $pin
+    } elseif {![get_property $inst is_clock_gate]} {
+      lappend registers $pin
+    }
+  }
+  return [list $registers $macros]
+}
+
+# min, mean and max arrival over pins
+proc arrival_spread {pins corner clock} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $corner $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# print one line per clock, corner and kind of sink
+proc report_stage_clocks {corners} {
+  puts [format "%-8s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]
+  foreach clock [lmap object [all_clocks] {get_name $object}] {
+    lassign [clock_sinks $clock] registers macros
+    foreach corner $corners {
+      foreach kind {registers macros} {
+        set spread [arrival_spread [set $kind] $corner $clock]
+        if {![llength $spread]} {
+          continue
+        }
+        lassign $spread low mean high count
+        puts [format "%-8s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner $kind $count $low $mean $high \
+          [expr {$high - $low}]]
+      }
+    }
+  }
+}
