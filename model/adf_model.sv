@@ -48,6 +48,7 @@ module adf_model #(
     logic reset_sync1;
     logic reset_sync2;
     logic reset_dist;
+    logic reset_seen;
 
     // Stage pipeline, one entry per field
     logic                a0_valid [0:7];
@@ -96,6 +97,7 @@ module adf_model #(
         end
         for (int i = 0; i < 8 * 8 * NF; i++) prof_defined[i] = 1'b0;
         pending = 1'b0;
+        reset_seen = 1'b0;
     end
 
     // Field known from the known 32-bit words of an entry
@@ -172,6 +174,7 @@ module adf_model #(
         int            n;
 
         core_reset = !reset_dist;
+        if (core_reset === 1'b1) reset_seen = 1'b1;
 
         // Stages from the last, so that every register reads the values from before the edge
         for (int s = 7; s >= 0; s--) begin
@@ -260,7 +263,7 @@ module adf_model #(
                 n = s * 8 * NF + a0_profile[s] * NF + f;
                 a1_sel[s][f] = prof_sel[n];
                 a1_en[s][f] = prof_en[n];
-                if (a0_valid[s] && !core_reset && !prof_defined[n]) begin
+                if (reset_seen && a0_valid[s] && !core_reset && !prof_defined[n]) begin
                     $error("model: stage %0d header uses profile %0d field %0d, which is not defined",
                            s, a0_profile[s], f);
                 end

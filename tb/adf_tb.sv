@@ -440,7 +440,6 @@ module adf_tb;
     int           idle_at_raise;
     int           ack_limit;
     int           full_on_ack_stage;
-    int           restart_gap;
     int           gap;
     int           gap_needed;
     int           reg_cycle;
@@ -448,9 +447,41 @@ module adf_tb;
     int           core_reset_cycles;
     int           reg_reset_cycles;
     logic         ack_before;
+    logic [19:0]  dropped_addr;
+    logic [31:0]  dropped_data;
+    bit           dropped_open;
+    bit           ack_for_dropped;
+    int           drop_age;
+    int           dropped_acks;
+    int           early_raise_gap;
 
     function automatic bit is_commit(input logic [19:0] addr);
         return addr[16:0] == COMMIT_WORD;
+    endfunction
+
+    // Raise a request as told, in the agent's own process
+    function automatic void agent_raise();
+        reg_req = 1'b1;
+        reg_addr = command_addr;
+        reg_data = command_data;
+        transfer_addr = command_addr;
+        transfer_data = command_data;
+        transfer_acked = 1'b0;
+        transfer_wait = 0;
+        idle_at_raise = idle_slots[command_addr[19:17]];
+        reference.begin_transfer(command_addr, command_data);
+        raises_done++;
+        agent_state = AGENT_REQUEST;
+    endfunction
+
+    function automatic void agent_drop();
+        reg_req = 1'b0;
+        dropped_addr = transfer_addr;
+        dropped_data = transfer_data;
+        dropped_open = !transfer_acked;
+        drop_age = 0;
+        transfer_wait = 0;
+        agent_state = AGENT_DROPPED;
     endfunction
 
     always @(negedge reg_clk) begin : agent
@@ -464,27 +495,33 @@ module adf_tb;
         reg_reset_cycles = (reg_rst_n === 1'b0) ? reg_reset_cycles + 1 : 0;
         if (checking && rise && core_reset_cycles > RESET_WINDOW) fail("reg_ack rose while rst_n is asserted");
         if (checking && reg_reset_cycles > RESET_WINDOW && ack !== 1'b0) fail("reg_ack not low while reg_rst_n is asserted");
+
+        // An acknowledge rising soon after a drop answers the dropped transfer
+        if (ack !== 1'b1) ack_for_dropped = 1'b0;
+        if (dropped_open) begin
+            drop_age++;
+            if (rise && drop_age <= DROP_WINDOW) begin
+                $sformat(text, "acknowledge of the dropped transfer %h %h arrived %0d cycles after the drop",
+                         dropped_addr, dropped_data, drop_age);
+                note(text);
+                reference.apply_transfer(dropped_addr, dropped_data);
+                dropped_open = 1'b0;
+                ack_for_dropped = 1'b1;
+                dropped_acks++;
+            end else if (drop_age > DROP_WINDOW) begin
+                dropped_open = 1'b0;
+            end
+        end
+
         case (agent_state)
             AGENT_IDLE: begin
-                if (checking && rise) fail("reg_ack rose with no request");
+                if (checking && rise && !ack_for_dropped) fail("reg_ack rose with no request");
                 gap++;
-                if (raises_asked != raises_done && ack === 1'b0 && gap > gap_needed) begin
-                    reg_req = 1'b1;
-                    reg_addr = command_addr;
-                    reg_data = command_data;
-                    transfer_addr = command_addr;
-                    transfer_data = command_data;
-                    transfer_acked = 1'b0;
-                    transfer_wait = 0;
-                    idle_at_raise = idle_slots[command_addr[19:17]];
-                    reference.begin_transfer(command_addr, command_data);
-                    raises_done++;
-                    agent_state = AGENT_REQUEST;
-                end
+                if (raises_asked != raises_done && ack === 1'b0 && gap > gap_needed) agent_raise();
             end
             AGENT_REQUEST: begin
                 transfer_wait++;
-                if (ack === 1'b1) begin
+                if (ack === 1'b1 && !ack_for_dropped) begin
                     reference.apply_transfer(transfer_addr, transfer_data);
                     transfer_acked = 1'b1;
                     transfer_latency = transfer_wait;
@@ -502,17 +539,13 @@ module adf_tb;
                     transfer_wait = 0;
                     agent_state = AGENT_RELEASE;
                 end else if (drops_asked != drops_done) begin
-                    reg_req = 1'b0;
                     drops_done++;
-                    transfer_wait = 0;
-                    agent_state = AGENT_DROPPED;
+                    agent_drop();
                 end else if (transfer_wait > ack_limit) begin
                     $sformat(text, "no acknowledge for address %h data %h after %0d reg_clk cycles",
                              transfer_addr, transfer_data, transfer_wait);
                     fail(text);
-                    reg_req = 1'b0;
-                    transfer_wait = 0;
-                    agent_state = AGENT_DROPPED;
+                    agent_drop();
                 end
             end
             AGENT_RELEASE: begin
@@ -530,20 +563,14 @@ module adf_tb;
             end
             AGENT_DROPPED: begin
                 transfer_wait++;
-                if (rise) begin
-                    if (transfer_wait <= DROP_WINDOW && !transfer_acked) begin
-                        $sformat(text, "acknowledge of the dropped transfer %h %h arrived %0d cycles after the drop",
-                                 transfer_addr, transfer_data, transfer_wait);
-                        note(text);
-                        reference.apply_transfer(transfer_addr, transfer_data);
-                        transfer_acked = 1'b1;
-                    end else if (checking) begin
-                        fail("reg_ack rose for a dropped request");
-                    end
-                end
-                if (transfer_wait >= DROP_WINDOW && ack === 1'b0) begin
+                if (checking && rise && !ack_for_dropped) fail("reg_ack rose for a dropped request");
+                if (early_raise_gap >= 0 && transfer_wait >= early_raise_gap && ack === 1'b0
+                    && raises_asked != raises_done) begin
+                    // The next request goes up inside the drop window, to meet a done still in flight
+                    agent_raise();
+                end else if (transfer_wait >= DROP_WINDOW && ack === 1'b0) begin
                     gap = 0;
-                    gap_needed = restart_gap;
+                    gap_needed = 0;
                     agent_state = AGENT_IDLE;
                 end
             end
@@ -845,7 +872,11 @@ module adf_tb;
         transfer_acked = 1'b0;
         ack_limit = 80;
         full_on_ack_stage = -1;
-        restart_gap = 0;
+        dropped_open = 1'b0;
+        ack_for_dropped = 1'b0;
+        drop_age = 0;
+        dropped_acks = 0;
+        early_raise_gap = -1;
         gap = 0;
         gap_needed = 0;
         latency_worst_reg = 0;
@@ -1336,6 +1367,7 @@ module adf_tb;
         reg_rst_n <= 1'b1;
         word = data_random();
         reg_raise(stage_addr(5, 0), word);
+        reg_cycles(16);
         @(posedge clk);
         mode[5] = MODE_RANDOM;
         idle_percent[5] = 100;
@@ -1392,10 +1424,51 @@ module adf_tb;
     endtask
 
     // A done from an abandoned transfer never acknowledges the next one
+    task automatic late_done_case(input int first, input int second, input int offset, input int gap_cycles);
+        set_mode(2, MODE_FULL);
+        profile_mask[2] = 1;
+        read_count[2] = 1;
+        reg_issue(stage_addr(2, COMMIT_WORD), first);
+        reg_expect_no_ack(6, "commit A under full traffic");
+        core_reset_pulse(12);
+        reg_cycles(6);
+        early_raise_gap = gap_cycles;
+        fork
+            begin
+                if (offset >= 0) begin
+                    clk_cycles(offset);
+                    single_idle_slot(2);
+                end
+            end
+            begin
+                reg_cycles(2);
+                reg_drop();
+                reg_raise(stage_addr(2, COMMIT_WORD), second);
+            end
+        join
+
+        // B waits with no idle slot, so an acknowledge before B's own write is caught
+        reg_expect_no_ack(12, "commit B with no idle slot");
+        early_raise_gap = -1;
+        full_on_ack_stage = 2;
+        @(posedge clk);
+        mode[2] = MODE_RANDOM;
+        valid_percent[2] = 85;
+        idle_percent[2] = 100;
+        reg_expect_ack(100, "commit B");
+        full_on_ack_stage = -1;
+        rewrite_profile(2);
+        read_list[2][1] = second;
+        read_count[2] = 2;
+        if (reference.entry_known(2, first)) begin
+            read_list[2][2] = first;
+            read_count[2] = 3;
+        end
+        clk_cycles(40);
+    endtask
+
     task automatic test_late_done();
         logic [255:0] entry;
-        int first;
-        int second;
         start_up();
         entry = random_entry();
         load_entry(2, 60, entry);
@@ -1403,50 +1476,18 @@ module adf_tb;
         read_list[2][0] = 60;
         profile_mask[2] = 1;
         ack_limit = 1000;
-        for (int offset = 0; offset < 32; offset += 2) begin
-            first = 100 + offset;
-            second = 300 + offset;
-            restart_gap = (offset / 2) % 3;
-            note($sformatf("commit A to entry %0d interrupted by rst_n, idle slot %0d clk cycles after the mark, then commit B to entry %0d",
-                           first, offset, second));
-            set_mode(2, MODE_FULL);
-            profile_mask[2] = 1;
-            read_count[2] = 1;
-            reg_issue(stage_addr(2, COMMIT_WORD), first);
-            reg_expect_no_ack(6, "commit A under full traffic");
-            core_reset_pulse(12);
-            reg_cycles(6);
-            fork
-                begin
-                    clk_cycles(offset);
-                    single_idle_slot(2);
-                end
-                begin
-                    reg_cycles(2);
-                    reg_drop();
-                end
-            join
-
-            // B waits with no idle slot, so an early acknowledge is caught
-            reg_issue(stage_addr(2, COMMIT_WORD), second);
-            reg_expect_no_ack(12, "commit B with no idle slot");
-            full_on_ack_stage = 2;
-            @(posedge clk);
-            mode[2] = MODE_RANDOM;
-            valid_percent[2] = 85;
-            idle_percent[2] = 100;
-            reg_expect_ack(100, "commit B");
-            full_on_ack_stage = -1;
-            rewrite_profile(2);
-            read_list[2][1] = second;
-            read_count[2] = 2;
-            if (reference.entry_known(2, first)) begin
-                read_list[2][2] = first;
-                read_count[2] = 3;
+        for (int i = 0; i < 19; i++) begin
+            if (i < 16) begin
+                note($sformatf("commit A to entry %0d interrupted by rst_n and dropped, idle slot %0d clk cycles after the mark, commit B to entry %0d raised %0d cycles after the drop",
+                               100 + i, 2 * i, 300 + i, 1 + i % 3));
+                late_done_case(100 + i, 300 + i, 2 * i, 1 + i % 3);
+            end else begin
+                note($sformatf("commit A to entry %0d interrupted by rst_n and dropped with no idle slot, commit B to entry %0d raised %0d cycles after the drop",
+                               100 + i, 300 + i, 1 + i % 3));
+                late_done_case(100 + i, 300 + i, -1, 1 + i % 3);
             end
-            clk_cycles(40);
         end
-        restart_gap = 0;
+        note($sformatf("%0d of 19 dropped transfers were acknowledged inside the drop window", dropped_acks));
         ack_limit = 80;
         set_mode(2, MODE_IDLE);
         clk_cycles(30);
