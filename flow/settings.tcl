@@ -68,3 +68,14 @@ set clock_wire_layer M5
 # the register mean, which eases hold at the macro inputs.
 set macro_clock_lead 20
 set hold_margin 8
+
+# routing
+set route_threads 8
+set route_bottom_layer M2
+set route_top_layer M6
+
+# fill and final
+# Decap cells are left out, since placed after routing they can break spacing to the wires.
+# Each threshold flavor gets its own fillers, which carry its implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -96,3 +96,32 @@ $(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_
 .PHONY: stage-cts stage-groute
 stage-cts: $(STAGE_DIR)/10_cts.png
 stage-groute: $(STAGE_DIR)/11_groute.png
+$(eval $(call stage_step,12_route,$(STAGE_DIR)/11_groute.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+
+# fill, check and write the final layout, netlist and stream
+KLAYOUT ?= klayout
+$(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT) $(STAGE_COMMON)
+	@echo "stage 13_final"
+	@$(STAGE_ENV) $(PNR) flow/13_final.tcl > $(STAGE_DIR)/13_final.log 2>&1 || (tail -30 $(STAGE_DIR)/13_final.log; false)
+
+$(STAGE_DIR)/final.gds: flow/14_gds.py $(STAGE_DIR)/final.odb
+	@echo "stage 14_gds"
+	@$(STAGE_ENV) $(KLAYOUT) -zz -r flow/14_gds.py > $(STAGE_DIR)/14_gds.log 2>&1 || (tail -10 $(STAGE_DIR)/14_gds.log; false)
+
+# write the abstract, netlist and parasitics, and each corner's timing view in a session of its own
+VIEWS_DIR ?= build/views
+VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/adf_stage.lef: flow/views.tcl $(STAGE_DIR)/final.odb $(STAGE_SDC) $(STAGE_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: abstract"
+	@$(VIEWS_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/abstract.log; false)
+
+$(VIEWS_DIR)/adf_stage_%.lib: flow/views.tcl $(STAGE_DIR)/final.odb $(STAGE_SDC) $(STAGE_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: $*"
+	@$(VIEWS_ENV) VIEW=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; false)
+
+.PHONY: stage-route stage-final stage-views
+stage-route: $(STAGE_DIR)/12_route.png
+stage-final: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.png
+stage-views: $(VIEWS_DIR)/adf_stage.lef $(patsubst %,$(VIEWS_DIR)/adf_stage_%.lib,slow typical fast)

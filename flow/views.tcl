@@ -1,0 +1,43 @@
+# Abstract and timing views of the stage
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/settings.tcl
+
+set view $::env(VIEW)
+set views_dir build/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+}
+file mkdir $views_dir
+
+# Each timing view is written in a session that holds its one corner. With
+# several corners loaded, every view takes the slow clock-to-output.
+set processes {slow SS typical TT fast FF abstract SS}
+define_corners $view
+read_corner_liberty $view [dict get $processes $view]
+read_db $stage_dir/final.odb
+
+# read the constraints with the tree built and without port drivers, which
+# would count a driving cell into every arc of the view
+set ::clock_tree_built 1
+set ::ADF_MODE func
+set ::ADF_NO_DRIVERS 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+
+if {$view eq "abstract"} {
+  # write the abstract, the netlist and the parasitics
+  # The kit's extraction rules hold one corner, so one SPEF serves every corner.
+  write_abstract_lef -bloat_occupied_layers $views_dir/adf_stage.lef
+  write_verilog $views_dir/adf_stage.v
+  extract_parasitics
+  write_spef $views_dir/adf_stage.spef
+} else {
+  # write the timing view of this corner
+  report_worst_slack -max
+  report_worst_slack -min
+  write_timing_model -corner $view -library_name adf_stage_$view -cell_name adf_stage $views_dir/adf_stage_$view.lib
+}
+puts "wrote the $view view"
