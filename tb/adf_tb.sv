@@ -332,7 +332,7 @@ module adf_tb;
         if (counting) count_cycles++;
 
         // First packet after a core reset
-        if (ready_tracking && op_ready === 1'b0) ready_low = 1'b1;
+        if (checking && ready_tracking && op_ready === 1'b0) ready_low = 1'b1;
         if (ready_tracking && ready_low && !ready_seen && op_ready === 1'b1) begin
             ready_seen = 1'b1;
             ready_edge = cycle + 1;
@@ -590,7 +590,7 @@ module adf_tb;
         raises_asked++;
     endtask
 
-    task automatic reg_issue(input logic [19:0] addr, input logic [31:0] data);
+    task automatic reg_start(input logic [19:0] addr, input logic [31:0] data);
         @(posedge reg_clk);
         while (agent_state != AGENT_IDLE || raise_waiting()) @(posedge reg_clk);
         reg_raise(addr, data);
@@ -602,7 +602,7 @@ module adf_tb;
     endtask
 
     task automatic reg_write(input logic [19:0] addr, input logic [31:0] data);
-        reg_issue(addr, data);
+        reg_start(addr, data);
         reg_finish();
     endtask
 
@@ -1061,8 +1061,11 @@ module adf_tb;
             read_count[s] = 1;
             read_list[s][0] = OLD;
         end
-        for (int k = 0; k < 8; k += 2) stripe_profiles(k, k + 1, 3);
-        note("entry 37 striped over stage pairs 0-1, 2-3, 4-5 and 6-7");
+        for (int k = 0; k < 8; k += 2) begin
+            if (k % 4 == 0) stripe_profiles(k, k + 1, 3);
+            else stripe_profiles_sparse(k, k + 1, 3);
+        end
+        note("entry 37 striped over stage pairs 0-1 and 4-5 whole, and over pairs 2-3 and 6-7 in part");
         @(posedge clk);
         for (int k = 0; k < 8; k += 2) stripe_traffic(k, k + 1, 3);
         clk_cycles(300);
@@ -1170,7 +1173,7 @@ module adf_tb;
         note($sformatf("stage %0d: commit under full traffic", s));
         reg_write(stage_addr(s, 5), data_random());
         ack_limit = 1000;
-        reg_issue(stage_addr(s, COMMIT_WORD), base + 1);
+        reg_start(stage_addr(s, COMMIT_WORD), base + 1);
         reg_expect_no_ack(40, "commit with addr_valid 1 in every cycle");
         idle_with_valid[s] = 1'b1;
         reg_expect_no_ack(20, "commit with addr_valid 1 and addr_idle 1");
@@ -1269,7 +1272,7 @@ module adf_tb;
         note("rst_n while a commit waits under full traffic, request held");
         set_all_modes(MODE_FULL);
         ack_limit = 1000;
-        reg_issue(stage_addr(4, COMMIT_WORD), 22);
+        reg_start(stage_addr(4, COMMIT_WORD), 22);
         reg_expect_no_ack(10, "commit under full traffic");
         core_reset_pulse(20);
         reg_expect_no_ack(20, "commit held through rst_n, still under full traffic");
@@ -1283,7 +1286,7 @@ module adf_tb;
 
         for (int delay = 1; delay <= 7; delay += 3) begin
             note($sformatf("short rst_n %0d clk cycles after the commit's idle slot, request held", delay));
-            reg_issue(stage_addr(4, COMMIT_WORD), 23 + delay);
+            reg_start(stage_addr(4, COMMIT_WORD), 23 + delay);
             reg_expect_no_ack(8, "commit under full traffic");
             single_idle_slot(4);
             clk_cycles(delay);
@@ -1297,7 +1300,7 @@ module adf_tb;
         end
 
         note("rst_n while a commit waits, request dropped during the reset");
-        reg_issue(stage_addr(4, COMMIT_WORD), 35);
+        reg_start(stage_addr(4, COMMIT_WORD), 35);
         reg_expect_no_ack(8, "commit under full traffic");
         @(posedge clk);
         rst_n <= 1'b0;
@@ -1311,7 +1314,7 @@ module adf_tb;
         note("request held while rst_n is low: a staging write, acknowledged after the reset");
         @(posedge clk);
         rst_n <= 1'b0;
-        reg_issue(stage_addr(4, 6), data_random());
+        reg_start(stage_addr(4, 6), data_random());
         reg_expect_no_ack(10, "staging write while rst_n is low");
         @(posedge clk);
         rst_n <= 1'b1;
@@ -1357,7 +1360,7 @@ module adf_tb;
         note("reg_rst_n while a commit waits; the dropped commit is followed by a staging write in the first cycle");
         set_mode(5, MODE_FULL);
         ack_limit = 1000;
-        reg_issue(stage_addr(5, COMMIT_WORD), 41);
+        reg_start(stage_addr(5, COMMIT_WORD), 41);
         reg_expect_no_ack(10, "commit under full traffic");
         @(posedge reg_clk);
         reg_rst_n <= 1'b0;
@@ -1386,7 +1389,7 @@ module adf_tb;
 
         note("reg_rst_n while a commit waits, request held");
         set_mode(5, MODE_FULL);
-        reg_issue(stage_addr(5, COMMIT_WORD), 43);
+        reg_start(stage_addr(5, COMMIT_WORD), 43);
         reg_expect_no_ack(10, "commit under full traffic");
         reg_reset_pulse(8);
         reg_expect_no_ack(20, "commit held through reg_rst_n, still under full traffic");
@@ -1398,7 +1401,7 @@ module adf_tb;
 
         note("reg_rst_n while a commit waits, request dropped during the reset");
         set_mode(5, MODE_FULL);
-        reg_issue(stage_addr(5, COMMIT_WORD), 44);
+        reg_start(stage_addr(5, COMMIT_WORD), 44);
         reg_expect_no_ack(10, "commit under full traffic");
         @(posedge reg_clk);
         reg_rst_n <= 1'b0;
@@ -1410,7 +1413,7 @@ module adf_tb;
         reg_expect_no_ack(60, "dropped commit");
 
         note("reg_rst_n during a staging write, request held");
-        reg_issue(stage_addr(6, 2), data_random());
+        reg_start(stage_addr(6, 2), data_random());
         reg_cycles(2);
         reg_reset_pulse(6);
         reg_expect_ack(60, "staging write held through reg_rst_n");
@@ -1428,7 +1431,7 @@ module adf_tb;
         set_mode(2, MODE_FULL);
         profile_mask[2] = 1;
         read_count[2] = 1;
-        reg_issue(stage_addr(2, COMMIT_WORD), first);
+        reg_start(stage_addr(2, COMMIT_WORD), first);
         reg_expect_no_ack(6, "commit A under full traffic");
         core_reset_pulse(12);
         reg_cycles(6);
