@@ -1232,13 +1232,19 @@ module adf_tb;
 
     task automatic test_reset_core();
         logic [255:0] entry [0:7];
+        logic [255:0] changed;
         start_up();
         for (int s = 0; s < 8; s++) begin
             entry[s] = random_entry();
             load_entry(s, 20, entry[s]);
+            changed = entry[s];
+            changed[0 +: 32] = data_random();
+            changed[4 * 32 +: 32] = data_random();
+            load_entry(s, 276, changed);
             load_read_profile(s, 1);
-            read_count[s] = 1;
+            read_count[s] = 2;
             read_list[s][0] = 20;
+            read_list[s][1] = 276;
             profile_mask[s] = 2;
             valid_percent[s] = 70;
         end
@@ -1265,8 +1271,8 @@ module adf_tb;
         note("reading entries written before rst_n, and committing the staging kept through it");
         set_all_modes(MODE_RANDOM);
         commit(2, 21);
-        read_list[2][1] = 21;
-        read_count[2] = 2;
+        read_list[2][2] = 21;
+        read_count[2] = 3;
         clk_cycles(150);
 
         note("rst_n while a commit waits under full traffic, request held");
@@ -1280,8 +1286,8 @@ module adf_tb;
         reg_expect_ack(60, "commit held through rst_n");
         set_mode(4, MODE_FULL);
         rewrite_profile(4);
-        read_list[4][1] = 22;
-        read_count[4] = 2;
+        read_list[4][2] = 22;
+        read_count[4] = 3;
         clk_cycles(60);
 
         for (int delay = 1; delay <= 7; delay += 3) begin
@@ -1295,7 +1301,7 @@ module adf_tb;
             reg_expect_ack(80, "commit held through a short rst_n");
             set_mode(4, MODE_FULL);
             rewrite_profile(4);
-            read_list[4][1] = 23 + delay;
+            read_list[4][2] = 23 + delay;
             clk_cycles(40);
         end
 
@@ -1322,7 +1328,7 @@ module adf_tb;
         commit(4, 35);
         set_mode(4, MODE_FULL);
         rewrite_profile(4);
-        read_list[4][1] = 35;
+        read_list[4][2] = 35;
         clk_cycles(60);
         ack_limit = 80;
         set_all_modes(MODE_IDLE);
