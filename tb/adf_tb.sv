@@ -231,7 +231,6 @@ module adf_tb;
     bit  checking;
     int  idle_slots [0:7];
     bit  counting;
-    int  count_cycles;
     int  headers_offered [0:7];
     int  operands_seen [0:7];
     bit  latency_probe;
@@ -329,7 +328,6 @@ module adf_tb;
         chain_out_falls += $countones(previous_chain_out_valid & ~chain_out_valid);
         previous_field_valid = op_field_valid;
         previous_chain_out_valid = chain_out_valid;
-        if (counting) count_cycles++;
 
         // First packet after a core reset
         if (checking && ready_tracking && op_ready === 1'b0) ready_low = 1'b1;
@@ -435,7 +433,6 @@ module adf_tb;
     logic [31:0]  transfer_data;
     bit           transfer_acked;
     int           transfer_wait;
-    int           transfer_latency;
     int           latency_worst_reg;
     int           idle_at_raise;
     int           ack_limit;
@@ -524,7 +521,6 @@ module adf_tb;
                 if (ack === 1'b1 && !ack_for_dropped) begin
                     reference.apply_transfer(transfer_addr, transfer_data);
                     transfer_acked = 1'b1;
-                    transfer_latency = transfer_wait;
                     transfers_done++;
                     if (transfer_wait > latency_worst_reg) latency_worst_reg = transfer_wait;
                     if (is_commit(transfer_addr) && idle_slots[transfer_addr[19:17]] == idle_at_raise) begin
@@ -838,7 +834,7 @@ module adf_tb;
             total_seen += operands_seen[s];
             note($sformatf("stage %0d: %0d headers offered, %0d operands delivered", s, headers_offered[s], operands_seen[s]));
         end
-        rate = real'(total_seen) / real'(8 * count_cycles);
+        rate = total_offered > 0 ? real'(total_seen) / real'(total_offered) : 0.0;
         $display("FIGURE headers_per_cycle %0.3f", rate);
         if (rate < 1.0) fail("fewer than one operand per stage per offered cycle");
         set_all_modes(MODE_IDLE);
@@ -853,7 +849,6 @@ module adf_tb;
         reg_cycle = 0;
         checking = 1'b0;
         counting = 1'b0;
-        count_cycles = 0;
         latency_probe = 1'b0;
         probe_edge = -1;
         latency_worst = 0;
