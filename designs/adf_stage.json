@@ -57,9 +57,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=select_codes",
+      "+test=striped",
+      "+test=chain",
+      "+test=commits",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=late_done",
+      "+test=op_ready"
     ],
-    "instance": "dut.u_stage0"
+    "instance": "dut.u_stage0",
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram_256x64"
