@@ -45,3 +45,22 @@ lint: $(LINT_RUNS)
 lint-%:
 	@echo "lint: $(word 1,$(subst -, ,$*)) at $(word 2,$(subst -, ,$*)) bits"
 	$(LINT) -DADF_FIELD_W=$(word 2,$(subst -, ,$*)) --top-module $(word 1,$(subst -, ,$*)) $(LINT_MODELS) $(filter %.v,$(RTL))
+
+# Testbench at every accepted field width, each run on its own
+BENCH_FILES := $(filter %.v,$(RTL)) sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v model/adf_model.sv tb/adf_tb.sv
+.PHONY: bench-widths
+bench-widths:
+	@mkdir -p build/bench
+	@failed=0; \
+	for width in $$(grep -o '[0-9]\+' tb/widths.txt); do \
+		while read -r args; do \
+			case "$$args" in ""|\#*) continue ;; esac; \
+			name="w$$width$$(echo $$args | tr -c 'a-z0-9' '_')"; \
+			$(SIM_RTL) $(BENCH_FILES) +incdir+rtl +define+ADF_FIELD_W=$$width --top adf_tb $$args +period_ns=0.889 \
+				> build/bench/$$name.log 2>&1; \
+			if [ $$? -eq 0 ] && tail -1 build/bench/$$name.log | grep -q '^BENCH PASS'; then \
+				echo "bench: $$width bits $$args passed"; \
+			else echo "bench: $$width bits $$args FAILED"; failed=1; fi; \
+		done < tb/plusargs.txt; \
+	done; \
+	exit $$failed

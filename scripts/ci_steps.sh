@@ -45,6 +45,7 @@ step stage-early signoff_step stage_early signoff/adf_stage.toml --early build/s
 step stage-scan-shift make scan-shift
 step stage-vt-share make vt-share
 step four-state make fourstate
+step bench-widths make bench-widths
 step top-synthesis make synth-top
 step top-early signoff_step top_early signoff/adf_top.toml --early build/syn/adf_top/synth.v
 
