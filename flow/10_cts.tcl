@@ -19,6 +19,18 @@ set dbu [$block getDbUnitsPerMicron]
 # value is about 2.7 times the resistance of M5.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# buffer every switching port
+# buffer_ports leaves out the scan enable, which case analysis holds, so it
+# gets its buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# repair the scan enable's slew with its case analysis lifted, since a constant net is not repaired
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # take the macro clock pins off their bank gates
 # The tree builder would give the macros a tree of their own, unbalanced
 # against the registers. They go back behind their gates once the register

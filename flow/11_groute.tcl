@@ -72,8 +72,12 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# repair setup and hold, then legalize and reroute what moved
+# repair the scan enable's slew with its case analysis lifted, then setup and
+# hold, then legalize and reroute what moved
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -28,7 +28,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
-  -route_args [list -output_drc $stage_dir/12_route_drc.rpt]
+  -design_args [list -slew_margin $slew_margin] -route_args [list -output_drc $stage_dir/12_route_drc.rpt]
 
 # report the routed layout at both corners
 detailed_route -check_only -output_drc $stage_dir/12_route_drc.rpt

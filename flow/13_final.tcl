@@ -48,3 +48,7 @@ report_design_area
 report_cell_usage
 puts "clock arrivals on extracted wires"
 report_stage_clocks {ss ff}
+
+# check the scan enable's slew, which its case analysis hides from the reports above
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators

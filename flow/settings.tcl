@@ -68,6 +68,8 @@ set clock_wire_layer M5
 # the register mean, which eases hold at the macro inputs.
 set macro_clock_lead 20
 set hold_margin 8
+set slew_margin 15
+set port_buffer BUFx4f_ASAP7_75t_R
 
 # routing
 set route_threads 8
