@@ -6,16 +6,22 @@ TOP_SDC ?= constraints/adf_top.sdc
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 TOP_STAGE_LEF ?= build/views/adf_stage.lef
 TOP_STAGE_LIB ?= build/views/adf_stage_slow.lib
+TOP_STAGE_FAST_LIB ?= build/views/adf_stage_fast.lib
+TOP_STAGE_GDS ?= build/stage/final.gds
 TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) QT_QPA_PLATFORM=offscreen
+	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) QT_QPA_PLATFORM=offscreen
 
 # run one step on the database of the step before
+# The database is removed first and must be written again, because the layout tool can end a failed script
+# with status 0.
 define top_step
 $(TOP_DIR)/$(1).odb: flow/top/$(1).tcl $(2) $(TOP_COMMON)
 	@mkdir -p $(TOP_DIR)
 	@echo "top $(1)"
-	@$(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 || (tail -30 $(TOP_DIR)/$(1).log; false)
+	@rm -f $$@
+	@$(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 && test -f $$@ \
+		|| (tail -30 $(TOP_DIR)/$(1).log; false)
 endef
 
 # draw a step from its DEF
@@ -29,7 +35,7 @@ $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
 $(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
 $(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
 $(eval $(call top_step,6_stations,$(TOP_DIR)/5_taps.odb $(TOP_SDC)))
-$(eval $(call top_step,7_place,$(TOP_DIR)/6_stations.odb $(TOP_SDC)))
+$(eval $(call top_step,7_place,$(TOP_DIR)/6_stations.odb $(TOP_SDC) scripts/top_port_slack.tcl))
 
 .PHONY: top-floorplan top-place
 TOP_STEPS = 1_floorplan 2_partitions 3_pins 4_grid 5_taps 6_stations 7_place
@@ -57,3 +63,89 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 			&& grep -q '^FAIL pin_layers' $(TOP_DIR)/cases/top_bad_floorplan.log; then \
 			echo "case top_bad_floorplan: failed as it must"; \
 		else echo "case top_bad_floorplan: the check did not fail"; exit 1; fi
+
+# Top flow from the clock tree on
+TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
+$(eval $(call top_step,8_cts,$(TOP_DIR)/7_place.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_CLOCK_SCRIPTS)))
+
+.PHONY: top-cts top-groute
+top-cts: $(TOP_DIR)/8_cts.png
+$(eval $(call top_step,9_groute,$(TOP_DIR)/8_cts.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+top-groute: $(TOP_DIR)/9_groute.png
+$(eval $(call top_step,10_route,$(TOP_DIR)/9_groute.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+
+# fill, check and write the final layout, netlist and parasitics
+$(TOP_DIR)/final.odb: flow/top/11_final.tcl $(TOP_DIR)/10_route.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON)
+	@echo "top 11_final"
+	@rm -f $@
+	@$(TOP_ENV) $(PNR) flow/top/11_final.tcl > $(TOP_DIR)/11_final.log 2>&1 && test -f $@ \
+		|| (tail -30 $(TOP_DIR)/11_final.log; false)
+
+# stream the top with the partition's layout
+KLAYOUT ?= klayout
+$(TOP_DIR)/final.gds: flow/top/12_gds.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
+	@echo "top 12_gds"
+	@rm -f $@
+	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/12_gds.py > $(TOP_DIR)/12_gds.log 2>&1 && test -f $@ \
+		|| (tail -10 $(TOP_DIR)/12_gds.log; false)
+
+.PHONY: top-route top-final
+top-route: $(TOP_DIR)/10_route.png
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+
+# Flat timing across the top and its partition copies, and the clock of both levels
+FLAT_DIR ?= build/flat
+TOP_STAGE_NETLIST ?= build/stage/final.v
+TOP_STAGE_SPEF ?= build/views/adf_stage.spef
+TOP_STAGE_SDC ?= constraints/adf_stage.sdc
+FLAT_INPUTS = $(TOP_DIR)/final.odb $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_SDC) $(TOP_STAGE_SDC) \
+	scripts/flat/flat_design.tcl scripts/flat/port_paths.tcl scripts/clock/arrivals.tcl
+flat_env = PLATFORM_DIR=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_DIR)/final.v STAGE_NETLIST=$(TOP_STAGE_NETLIST) \
+	TOP_SPEF=$(1) STAGE_SPEF=$(TOP_STAGE_SPEF) TOP_SDC=$(2) STAGE_SDC=$(TOP_STAGE_SDC)
+
+# A run passes only on its own PASS line, because the layout tool can end a failed script with status 0.
+define flat_run
+	$(call flat_env,$(2),$(3)) ADF_MODE=$(4) $(PNR) scripts/flat/flat_timing.tcl > $(1) 2>&1; \
+	grep -E '^(flat |copy |partition copy|flat timing:)|^u_stage[0-7] ' $(1); \
+	grep -q '^flat timing: PASS' $(1)
+endef
+
+define clock_run
+	$(call flat_env,$(2),$(TOP_SDC)) $(PNR) scripts/clock/clock_report.tcl > $(1) 2>&1; \
+	sed -n '/^clock insertion and skew/,$$p' $(1); \
+	grep -q '^clock report: PASS' $(1)
+endef
+
+.PHONY: flat-timing flat-timing-cases top-clock-report top-clock-report-cases
+flat-timing: $(FLAT_INPUTS) scripts/flat/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in func shift; do \
+		echo "flat timing: mode $$mode"; \
+		$(call flat_run,$(FLAT_DIR)/$$mode.log,$(TOP_DIR)/final.spef,$(TOP_SDC),$$mode) || status=1; \
+	done; exit $$status
+
+top-clock-report: $(FLAT_INPUTS) scripts/clock/clock_report.tcl
+	@mkdir -p $(FLAT_DIR)
+	@echo "clock report: clk at both levels"
+	@$(call clock_run,$(FLAT_DIR)/clock.log,$(TOP_DIR)/final.spef)
+
+# run each on a bad input and require it to fail for that reason
+flat-timing-cases: $(FLAT_INPUTS) scripts/flat/flat_timing.tcl tests/cases/flat_period_tight.sed
+	@mkdir -p $(FLAT_DIR)/cases
+	@sed -f tests/cases/flat_period_tight.sed $(TOP_SDC) > $(FLAT_DIR)/cases/flat_period_tight.sdc
+	@echo "case flat_period_tight: expecting FAIL on negative setup slack"
+	@if $(call flat_run,$(FLAT_DIR)/cases/flat_period_tight.log,$(TOP_DIR)/final.spef,$(FLAT_DIR)/cases/flat_period_tight.sdc,func); then \
+		echo "case flat_period_tight: the check did not fail"; exit 1; \
+	elif grep -q '^flat timing: FAIL' $(FLAT_DIR)/cases/flat_period_tight.log; then \
+		echo "case flat_period_tight: failed as it must"; \
+	else echo "case flat_period_tight: the run did not finish"; exit 1; fi
+
+top-clock-report-cases: $(FLAT_INPUTS) scripts/clock/clock_report.tcl tests/cases/clock_trunk_resistive.awk
+	@mkdir -p $(FLAT_DIR)/cases
+	@awk -f tests/cases/clock_trunk_resistive.awk $(TOP_DIR)/final.spef > $(FLAT_DIR)/cases/clock_trunk_resistive.spef
+	@echo "case clock_trunk_resistive: expecting FAIL on the top insertion"
+	@if $(call clock_run,$(FLAT_DIR)/cases/clock_trunk_resistive.log,$(FLAT_DIR)/cases/clock_trunk_resistive.spef); then \
+		echo "case clock_trunk_resistive: the check did not fail"; exit 1; \
+	elif grep -q 'top clk port to any register .*MISSED' $(FLAT_DIR)/cases/clock_trunk_resistive.log; then \
+		echo "case clock_trunk_resistive: failed as it must"; \
+	else echo "case clock_trunk_resistive: the run did not finish"; exit 1; fi

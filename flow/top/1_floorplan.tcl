@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+read_slow_liberty
 
 read_verilog $::env(TOP_NETLIST)
 link_design adf_top

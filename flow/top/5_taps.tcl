@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+read_slow_liberty
 
 read_db $top_dir/4_grid.odb
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+read_slow_liberty
 
 read_db $top_dir/5_taps.odb
 read_sdc $::env(TOP_SDC)
@@ -24,6 +25,36 @@ proc center {box} {
 # scan_en is held by case analysis, which buffer_ports skips, so it gets its buffer by hand.
 buffer_ports -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_port
+
+# swap the port buffers of some ports for another cell
+proc swap_port_buffers {pattern master_name} {
+  global block port_buffer
+  set master [[ord::get_db] findMaster $master_name]
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        [$iterm getInst] swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  puts "port buffers of $pattern made $master_name: $swapped"
+}
+
+# give the chain inputs the larger port buffer
+# They run from the south end up to 170 um to stage 0 and leave the least of the period.
+swap_port_buffers chain_in_* $long_port_buffer
+
+# give the outputs the faster port buffer
+# The output budgets leave the top about 45 ps of the period, less the later partition clock. The input
+# buffers stay slow, which keeps hold at the partition inputs.
+foreach pattern {op_* chain_out_* scan_out* reg_ack} {
+  swap_port_buffers $pattern $output_port_buffer
+}
 
 # split the signal pins of a combinational cell into inputs and outputs
 proc signal_pins {inst} {
@@ -117,7 +148,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {[[$inst getMaster] getName] ne $port_buffer} {
+  if {[[$inst getMaster] getName] ni $port_buffers} {
     continue
   }
   lassign [center [$bterm getBBox]] x y

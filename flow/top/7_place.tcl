@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+read_slow_liberty
 
 read_db $top_dir/6_stations.odb
 read_sdc $::env(TOP_SDC)
@@ -16,7 +17,7 @@ set held {}
 foreach inst [$block getInsts] {
   if {[odb::dbIntProperty_find $inst top_held] ne "NULL"} {
     lappend held $inst
-    if {[[$inst getMaster] getName] eq $port_buffer} {
+    if {[[$inst getMaster] getName] in $port_buffers} {
       set_dont_touch [$inst getName]
     }
   }
@@ -44,6 +45,13 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_wns
 report_tns
 report_design_area
+
+# report the worst paths into and out of the partitions and each copy's port-path slack
+source [file dirname [info script]]/../../scripts/top_port_slack.tcl
+set partition_inputs [get_pins -of_objects [get_cells -regexp {u_stage[0-7]}] -filter "direction == input"]
+report_checks -path_delay max -to $partition_inputs -format full_clock_expanded
+report_checks -path_delay max -from [get_pins {u_stage*/clk u_stage*/reg_clk}] -format full_clock_expanded
+report_partition_port_slack
 
 # report utilization of the spine, strips and channels
 proc outline {key} {

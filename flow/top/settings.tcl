@@ -9,7 +9,8 @@ set stage_pattern {^u_stage([0-7])$}
 set site_name asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
+# Clock gates keep their RVT cells.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 set strip_width 5.0
 set channel_min 5.0
 set channel_max 10.0
@@ -45,9 +46,35 @@ set tap_distance 25
 
 # stations and port buffers
 set port_buffer BUFx4_ASAP7_75t_R
+set long_port_buffer BUFx12f_ASAP7_75t_R
+set output_port_buffer BUFx4f_ASAP7_75t_L
+set port_buffers [list $port_buffer $long_port_buffer $output_port_buffer]
 set port_buffer_inset 1.5
 set decode_fence_depth 12.0
 set reset_fence_size 8.0
 
 # placement
 set place_density 0.5
+
+# clock tree
+# The trunk and taps are placed by script, and the tree builder works only below the taps.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set trunk_port_inset 2.5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_max_skew 30
+set clock_wire_layer M5
+set trunk_layers M6-M7
+set partition_clock_delay BUFx4_ASAP7_75t_L
+set hold_margin 8
+
+# routing
+set route_threads 8
+set route_bottom_layer M2
+set route_top_layer M7
+
+# fill and final
+# Decap cells are left out, since placed after routing they can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

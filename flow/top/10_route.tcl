@@ -1,0 +1,56 @@
+# Detailed route and timing repair on extracted parasitics
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../../scripts/top_port_slack.tcl
+source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
+set_thread_count $route_threads
+
+read_both_corners
+read_db $top_dir/9_groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# route on the tracks along the global guides
+detailed_route -output_drc $top_dir/10_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+
+# time on extracted wires, then repair and reroute what changed
+extract_parasitics -for_timing
+puts "timing on extracted wires before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_partition_port_slack
+repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
+  -route_args [list -output_drc $top_dir/10_route_drc.rpt]
+
+# report the routed layout at both corners
+detailed_route -check_only -output_drc $top_dir/10_route_drc.rpt
+check_wiring
+extract_parasitics -for_timing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    puts "corner $corner $delay"
+    report_checks -scenes $corner -path_delay $delay -format slack_only
+  }
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_partition_port_slack
+report_design_area
+puts "clock arrivals on extracted wires"
+report_top_clocks {ss ff}
+
+write_db $top_dir/10_route.odb
+write_def $top_dir/10_route.def

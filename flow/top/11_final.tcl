@@ -1,0 +1,53 @@
+# Fill, checks and final views of the top
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../../scripts/top_port_slack.tcl
+source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
+set_thread_count $route_threads
+
+read_both_corners
+read_db $top_dir/10_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# fill every gap in the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# check the wiring and the rules once more
+check_wiring
+drt::check_drc -output_file $top_dir/11_final_drc.rpt
+
+# write the layout before extraction, which drops the router's patches
+write_db $top_dir/final.odb
+write_def $top_dir/final.def
+write_verilog $top_dir/final.v
+
+# write the top's own parasitics for flat timing
+extract_parasitics
+write_spef $top_dir/final.spef
+
+# report timing on extracted wires at both corners
+extract_parasitics -for_timing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    puts "corner $corner $delay"
+    report_checks -scenes $corner -path_delay $delay -format slack_only
+  }
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_partition_port_slack
+report_design_area
+report_cell_usage
+puts "clock arrivals on extracted wires"
+report_top_clocks {ss ff}

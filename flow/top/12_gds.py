@@ -1,0 +1,117 @@
+# Stream the top with the cell layouts and the partition layout
+
+import os
+import sys
+
+import klayout.db as db
+
+platform = os.environ["PLATFORM_DIR"]
+top_dir = os.environ.get("TOP_DIR", "build/top")
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+stage_lef = os.path.abspath(os.environ["STAGE_LEF"])
+stage_gds = os.path.abspath(os.environ["STAGE_GDS"])
+def_file = os.path.join(top_dir, "final.def")
+gds_file = os.path.join(top_dir, "final.gds")
+lef_files = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+)] + [stage_lef]
+cell_gds_files = [
+    "asap7sc7p5t_28_R_220121a.gds",
+    "asap7sc7p5t_28_L_220121a.gds",
+    "asap7sc7p5t_28_SL_220121a.gds",
+]
+partition = "adf_stage"
+
+# read the DEF with the platform's layer map
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"read {def_file}: top cell {top.name}, {layout.cells()} cells, grid {layout.dbu} um")
+
+# load the cell layouts
+libraries = []
+for name in cell_gds_files:
+    library = db.Layout()
+    library.read(os.path.join(platform, "gds", name))
+    if abs(library.dbu - layout.dbu) > 1e-9:
+        sys.exit(f"{name} has a grid of {library.dbu} um, the layout {layout.dbu} um")
+    libraries.append(library)
+
+# replace each standard cell's LEF view by its layout
+missing = []
+replaced = 0
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name == partition:
+        continue
+    source = None
+    for library in libraries:
+        if library.has_cell(cell.name):
+            source = library.cell(cell.name)
+            break
+    cell.clear()
+    if source is None:
+        missing.append(cell.name)
+        continue
+    cell.copy_tree(source)
+    replaced += 1
+print(f"replaced {replaced} cells by their layouts")
+if missing:
+    sys.exit(f"no layout for {' '.join(missing)}")
+
+# read the routed partition
+stage = db.Layout()
+stage.read(stage_gds)
+if abs(stage.dbu - layout.dbu) > 1e-9:
+    sys.exit(f"{stage_gds} has a grid of {stage.dbu} um, the layout {layout.dbu} um")
+if not stage.has_cell(partition):
+    sys.exit(f"{stage_gds} holds no cell {partition}")
+stage_top = stage.cell(partition)
+
+# The partition's via cells are renamed first, so that none of them can stand for a top via of the same name.
+for cell in stage.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{partition}_{cell.name}"
+
+# put the partition layout into its cell, sharing the standard cells by name
+if not layout.has_cell(partition):
+    sys.exit(f"the top has no cell {partition}")
+target = layout.cell(partition)
+target.clear()
+mapping = db.CellMapping()
+added = mapping.from_names_full(target, stage_top)
+layers = db.LayerMapping()
+layers.create_full(layout, stage)
+target.copy_tree_shapes(stage_top, mapping, layers)
+print(f"merged {partition} from {stage_gds}: {len(added)} cells added, {target.child_instances()} child instances")
+# check that every copy lands on its place in the DEF
+placements = {}
+with open(def_file) as file:
+    for line in file:
+        fields = line.split()
+        if len(fields) > 8 and fields[0] == "-" and fields[2] == partition and "(" in fields:
+            at = fields.index("(")
+            placements[fields[1]] = (int(fields[at + 1]), int(fields[at + 2]))
+with open(stage_lef) as file:
+    width, height = next(
+        (float(fields[1]), float(fields[3])) for fields in (line.split() for line in file)
+        if len(fields) > 3 and fields[0] == "SIZE")
+outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+boxes = sorted((outline.transformed(inst.trans).left, outline.transformed(inst.trans).bottom)
+               for inst in top.each_inst() if inst.cell_index == target.cell_index())
+units = 1000.0
+expected = sorted((round(x / units / layout.dbu), round(y / units / layout.dbu)) for x, y in placements.values())
+print(f"{len(boxes)} instances of {partition} in {top.name}")
+if boxes != expected:
+    sys.exit(f"partition corners {boxes} differ from the DEF placements {expected}")
+
+# write the merged stream
+layout.write(gds_file)
+print(f"wrote {gds_file}")

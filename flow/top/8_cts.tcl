@@ -1,0 +1,201 @@
+# Clock trunk, taps and trees, then timing repair
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../../scripts/top_port_slack.tcl
+source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
+
+read_both_corners
+read_db $top_dir/7_place.odb
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc outline {key} {
+  global block
+  return [[odb::dbDoubleProperty_find $block top_$key] getValue]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# add a clock buffer at a place in microns, driving a new net
+proc add_clock_buffer {name master_name x y} {
+  global block db dbu
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc feed {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# find the clock nets and their sinks
+set clk_net [[$block findBTerm clk] getNet]
+set reg_clk_net [[$block findBTerm reg_clk] getNet]
+set sinks [$clk_net getITerms]
+puts "clk drives [llength $sinks] pins, reg_clk [llength [$reg_clk_net getITerms]]"
+
+# read the trunk's places from the outline and the partition clock pins
+set spine_x [expr {([outline spine_x0] + [outline east_x]) / 2}]
+lassign [pin_center [$block findBTerm clk]] port_x port_y
+set port_y [expr {$port_y / double($dbu)}]
+set tap_y {}
+for {set row 0} {$row < 4} {incr row} {
+  set pin [[$block findInst u_stage[expr {2 * $row}]] findITerm clk]
+  lappend tap_y [expr {[lindex [pin_center $pin] 1] / double($dbu)}]
+}
+set north_hub [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
+set south_hub [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
+puts [format "trunk: port at y %.2f, spine centre x %.2f, hubs at y %.2f and %.2f, taps at y %s" \
+  $port_y $spine_x $south_hub $north_hub [join [lmap y $tap_y {format %.2f $y}] ", "]]
+
+# run the trunk from the west edge along the middle channel to the spine centre
+set port_buffer [add_clock_buffer clk_port_buffer $trunk_buffer $trunk_port_inset $port_y]
+foreach sink $sinks {
+  $sink disconnect
+}
+feed $port_buffer $clk_net
+set west_buffer [add_clock_buffer clk_west $trunk_buffer [expr {($trunk_port_inset + $spine_x) / 2}] $port_y]
+feed $west_buffer [[$port_buffer findITerm Y] getNet]
+set centre_buffer [add_clock_buffer clk_centre $trunk_buffer $spine_x $port_y]
+feed $centre_buffer [[$west_buffer findITerm Y] getNet]
+
+# split the trunk north and south, each half to a hub between two taps
+set taps {}
+foreach {side hub rows} [list south $south_hub {0 1} north $north_hub {2 3}] {
+  set middle [add_clock_buffer clk_${side}_trunk $trunk_buffer $spine_x [expr {($port_y + $hub) / 2}]]
+  feed $middle [[$centre_buffer findITerm Y] getNet]
+  set hub_buffer [add_clock_buffer clk_${side}_hub $trunk_buffer $spine_x $hub]
+  feed $hub_buffer [[$middle findITerm Y] getNet]
+  foreach row $rows {
+    set tap [add_clock_buffer clk_tap_row[expr {$row + 1}] $tap_buffer $spine_x [lindex $tap_y $row]]
+    feed $tap [[$hub_buffer findITerm Y] getNet]
+    lappend taps $tap
+  }
+}
+
+# hang each row's partition clock pins and the nearest top sinks on that row's tap
+set gated_nets {}
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if {[regexp $stage_pattern [$inst getName] -> index]} {
+    set row [expr {$index / 2}]
+  } else {
+    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+    set row 0
+    for {set candidate 1} {$candidate < 4} {incr candidate} {
+      if {abs($y - [lindex $tap_y $candidate]) < abs($y - [lindex $tap_y $row])} {
+        set row $candidate
+      }
+    }
+  }
+  $sink connect [[[lindex $taps $row] findITerm Y] getNet]
+  incr row_sinks($row)
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend gated_nets [[$gated getNet] getName]
+  }
+}
+foreach row {0 1 2 3} {
+  puts "tap of row [expr {$row + 1}]: $row_sinks($row) sinks"
+}
+puts "clock gates behind the taps: [llength $gated_nets]"
+
+# legalize the trunk, then keep it as built
+detailed_placement
+set trunk_cells [list $port_buffer $west_buffer $centre_buffer]
+foreach inst [$block getInsts] {
+  if {[string match clk_*_trunk [$inst getName]] || [string match clk_*_hub [$inst getName]]} {
+    lappend trunk_cells $inst
+  }
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+  set_dont_touch [$net getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers $trunk_layers [$net getName]
+}
+set_dont_touch [$clk_net getName]
+foreach tap $taps {
+  $tap setPlacementStatus FIRM
+}
+
+# build the trees behind the clock gates first
+# The tree builder balances a gate only against the delay that already stands behind it, so the gated
+# trees must exist before the trees below the taps are built.
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# build the trees below the taps and of reg_clk
+# Each tap's tree takes the partitions' clock pins with the clock latency inside that their timing view
+# gives, so the station flops are balanced to the partitions' registers.
+set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
+clock_tree_synthesis -clk_nets [concat $tap_nets [$reg_clk_net getName]] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# delay each partition clock pin by one buffer behind the balanced tree
+# The top's clock paths are twice as long as a partition's, so their on-chip variation takes about 20 ps
+# more from each path across the boundary than the partition budgets allow. The later partition clock
+# gives that back to the partition inputs (chain_in to stage 0 binds), and to the hold of the operand
+# outputs, out of the setup slack of the partition outputs.
+foreach inst [$block getInsts] {
+  if {[regexp $stage_pattern [$inst getName]]} {
+    insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell $partition_clock_delay \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clk
+  }
+}
+detailed_placement
+
+# time with the tree, so the port budgets count from the register mean
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+puts "clock arrivals after the tree"
+report_top_clocks {ss ff}
+report_clock_latency -include_internal_latency
+
+# repair setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# report both corners
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    puts "corner $corner $delay"
+    report_checks -scenes $corner -path_delay $delay -format slack_only
+  }
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_partition_port_slack
+report_design_area
+puts "clock arrivals after repair"
+report_top_clocks {ss ff}
+report_clock_latency -include_internal_latency
+
+write_db $top_dir/8_cts.odb
+write_def $top_dir/8_cts.def
