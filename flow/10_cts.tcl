@@ -13,7 +13,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Price clock wires on the layer that carries the tree. The platform's clock
 # value is about 2.7 times the resistance of M5.
