@@ -41,7 +41,9 @@ foreach pair {outer inner} {
   set left [snap_up $x $site_width]
   set right [snap_up [expr {$left + $macro_width + $channel_width}] $site_width]
   lappend columns [list $left $right]
-  set x [expr {$right + $macro_width}]
+  # Keep two halos between the backs of neighbouring pairs, since abutting macros break the M4
+  # spacing rule along their shared edge.
+  set x [expr {$right + $macro_width + 2 * $macro_halo}]
 }
 
 # rows on a 2.16 um step, which puts every macro pin on an M4 track and the macro edge on a row
