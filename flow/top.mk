@@ -149,3 +149,13 @@ top-clock-report-cases: $(FLAT_INPUTS) scripts/clock/clock_report.tcl tests/case
 	elif grep -q 'top clk port to any register .*MISSED' $(FLAT_DIR)/cases/clock_trunk_resistive.log; then \
 		echo "case clock_trunk_resistive: failed as it must"; \
 	else echo "case clock_trunk_resistive: the run did not finish"; exit 1; fi
+
+# outside delays of every partition copy by port group, for the rebudget
+.PHONY: flat-rebudget
+flat-rebudget: $(FLAT_INPUTS) scripts/flat/outside_delays.tcl
+	@mkdir -p $(FLAT_DIR)
+	@echo "outside delays: every copy at the slow corner"
+	@$(call flat_env,$(TOP_DIR)/final.spef,$(TOP_SDC)) FLAT_DIR=$(FLAT_DIR) $(PNR) scripts/flat/outside_delays.tcl \
+		> $(FLAT_DIR)/outside_delays.log 2>&1; \
+		sed -n '/^outside delay by port group/,/^wrote/p' $(FLAT_DIR)/outside_delays.log; \
+		grep -q '^outside delays: done' $(FLAT_DIR)/outside_delays.log

@@ -28,6 +28,10 @@ set options {}
 if {$placed_cells > 10000} {
   set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 }
-set resolution [expr {max(([lindex $area 2] - [lindex $area 0]), ([lindex $area 3] - [lindex $area 1])) / 1400.0}]
+set pixels 1400
+if {[info exists ::env(PIXELS)]} {
+  set pixels $::env(PIXELS)
+}
+set resolution [expr {max(([lindex $area 2] - [lindex $area 0]), ([lindex $area 3] - [lindex $area 1])) / double($pixels)}]
 save_image -area $area -resolution $resolution {*}$options $::env(PNG)
 puts "wrote $::env(PNG)"

@@ -85,10 +85,12 @@ report_tns -max
 report_worst_slack -min
 report_partition_port_slack
 
-# repair setup and hold, then legalize and reroute what moved
+# repair setup, then legalize and reroute what moved
+# Hold is left to the repair on extracted wires. On these estimates the operand outputs read hold
+# misses that extraction does not show, and padding them cost thousands of buffers that slow the
+# same outputs at the slow corner.
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_dir/9_groute_congestion.rpt
 check_placement -verbose
