@@ -1,4 +1,4 @@
-# Top flow through detailed placement
+# Top flow, flat timing and the clock of both levels
 
 TOP_DIR ?= build/top
 TOP_NETLIST ?= build/syn/adf_top/synth.v
