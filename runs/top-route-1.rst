@@ -54,6 +54,26 @@ of them hold buffers.
 What failed and what was changed
 --------------------------------
 
+**Placement on the partition's views.** The stand-in view had no timing on
+the forwarded pins, so the paths into and out of the partitions were first
+timed here. With BUFx4 port buffers, ``chain_in`` into stage 0 missed by
+11.4 ps after placement (TNS -19.8 ps). The chain inputs now get BUFx12f
+port buffers, since they drive up to 170 um to stage 0, and placement ends at
++41.6 ps. Each copy's worst port-path slack after placement, ideal clocks:
+
+==========  ========  =========  =======  ========
+copy        setup in  setup out  hold in  hold out
+==========  ========  =========  =======  ========
+u_stage0    +41.6     +100.0     +96.3    +109.8
+u_stage1    +50.1     +100.7     +98.0    +144.8
+u_stage2    +158.8    +100.0     +97.6    +109.8
+u_stage3    +158.5    +100.5     +97.8    +144.9
+u_stage4    +159.0    +100.3     +97.6    +109.8
+u_stage5    +158.0    +100.7     +97.8    +145.3
+u_stage6    +70.0     +100.1     +97.7    +110.1
+u_stage7    +68.7     +100.5     +97.9    +115.6
+==========  ========  =========  =======  ========
+
 **Gated branches.** With the taps, the clock gates and their gated nets all
 given to one tree build, the gated flops came out up to 170 ps after the
 ungated ones, because each gate was balanced before its own tree stood::
@@ -81,7 +101,7 @@ but the clock paths of the top run twice as long as the partition's, and their
 Each partition clock pin now sits one BUFx4 behind its tap's balanced tree
 (about 20 ps at SS). That returns the time to every partition input and to the
 hold of the operand outputs, and takes it from the partition outputs, which
-had 60 ps or more. The chain inputs also get BUFx12f port buffers.
+had 60 ps or more.
 
 **Operand outputs.** On extracted wires the operand outputs of stages 4 and 5
 missed by 3.2 ps. The BUFx4 RVT port buffer took 54 ps, where the operand
