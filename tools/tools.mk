@@ -12,7 +12,7 @@ EQUIV_SCRIPT := tools/eqcheck.tcl
 EQUIV_STAGE := tclsh $(EQUIV_SCRIPT) -top adf_stage
 
 # Place and route
-PNR := laypnr
+PNR := laypnr -exit
 
 # Simulation
 SIM := poppy
