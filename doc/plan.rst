@@ -13,11 +13,11 @@ This plan is the specification of the design. What is seen at the ports and
 registers, with every outcome that a testbench checks, is given in
 *Partinico-ADF interface* and is not repeated here.
 
-The merge field width ``FIELD_W`` is 16, 32 or 64 bits. It is planned at 32
-and is fixed by the first synthesis, at the width whose cell count comes
-nearest 24,000 cells per partition. Throughput does not depend on it. The
-plan holds for every accepted width and gives values at 32 bits as examples.
-The following symbols are used throughout.
+The merge field width ``FIELD_W`` is 16, 32 or 64 bits. The first synthesis
+fixed it at 16 bits, the accepted width whose partition comes nearest 24,000
+cells (see *Field width sizing*). Throughput does not depend on it. The plan
+holds for every accepted width, and its examples and sizes are given at 16
+bits. The following symbols are used throughout.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +25,22 @@ The following symbols are used throughout.
 
    * - Symbol
      - Meaning
-     - At 32 bits
+     - At 16 bits
    * - F
      - operand fields, 512 / ``FIELD_W``
-     - 16
+     - 32
    * - L
      - local fields of one entry, 256 / ``FIELD_W``
-     - 8
+     - 16
    * - S
      - crossbar sources, L + F = 768 / ``FIELD_W``
-     - 24
+     - 48
    * - C
      - scan chains of one partition (``ADF_STAGE_CHAINS``)
-     - 16
+     - 25
    * - T
      - scan chains of the top's own logic (``ADF_TOP_CHAINS``)
-     - 18
+     - 19
 
 ``FIELD_W`` and the two chain counts are set once in ``rtl/adf_defs.vh``,
 which both levels, the reference model and the testbench read.
@@ -115,8 +115,9 @@ The RAM holds 512 entries of 256 bits in eight ``fakeram_256x64`` macros, each
 behind the wrapper ``adf_sram_256x64`` and instantiated directly in
 ``adf_stage`` as ``u_ram_b<b>_w<w>``. Bank b is ``addr_index[8]`` and holds
 entries 256b to 256b + 255, the row is ``addr_index[7:0]``, and word w (0 to 3)
-holds entry bits 64w + 63 down to 64w. At 32 bits word w carries fields 2w and
-2w + 1. Local field i is entry bits ``[i*FIELD_W +: FIELD_W]``.
+holds entry bits 64w + 63 down to 64w. Local field i is entry bits
+``[i*FIELD_W +: FIELD_W]``, so word w carries 64 / ``FIELD_W`` local fields,
+fields 4w to 4w + 3 at 16 bits.
 
 A read enables the four macros of one bank. A commit writes the four macros of
 the entry's bank with the 256-bit staging register. The macro clocks of each
@@ -132,7 +133,7 @@ overwrites.
 Merge crossbar
 --------------
 
-The crossbar builds 512 output bits, each an S-input AND-OR (24 inputs at 32
+The crossbar builds 512 output bits, each an S-input AND-OR (48 inputs at 16
 bits). At edge 2 each field's 6-bit select code is decoded into one bit per
 source, F × S bits in all. The decode folds in the header valid, the field
 enable and chain start, so a disabled field, an upstream source under chain
@@ -206,7 +207,9 @@ clocks must therefore run while a reset is asserted. Only control state is
 reset (valids, the register-port state, the pending commit and the profile
 enables). The RAM, the staging register, the profile selects, the field data,
 the address-port fields other than valid, and the held register address and
-data are not reset.
+data are not reset. A field's data clock gate is enabled by the field's new
+valid without regard to reset, so the data may still load at the edge that
+samples reset.
 
 
 Clock gating and scan
@@ -214,17 +217,17 @@ Clock gating and scan
 
 Integrated clock gates stand behind the wrapper ``adf_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_R`` and takes ``scan_en`` as its test enable. A partition
-holds 11 + 3F gates (59 at 32 bits): one per RAM bank, one per field in each of
-the forwarded-in, operand and forwarded-out registers, one for the slice
-register and one per staging word. Each station holds F gates, one per field.
+holds 14 + 3F gates (110 at 16 bits): one per RAM bank, one per field in each
+of the forwarded-in, operand and forwarded-out registers, one per slice word
+and one per staging word. Each station holds F gates, one per field.
 Synchronizers stand behind ``adf_sync``.
 
 Scan flops are swapped in after the floorplan and stitched by location after a
 first global placement, in chains of at most 250 flops. A chain never mixes
 ``clk`` and ``reg_clk`` flops. The first stage of a synchronizer feeds only its
-second stage, so it is either left out of the chains or stitched directly
-ahead of its second stage, and no chain ends on it. The RTL ties the scan
-outputs low until the flow stitches the chains.
+second stage, so it keeps its plain flop and is left out of the chains, and no
+chain ends on it. The RTL ties the scan outputs low until the flow stitches
+the chains.
 
 
 Sizes
@@ -241,7 +244,7 @@ The partition's flops follow from the pipeline and the tables.
 
    * - Group
      - Flops
-     - At 32 bits
+     - At 16 bits
    * - address port registers
      - 15
      - 15
@@ -250,60 +253,63 @@ The partition's flops follow from the pipeline and the tables.
      - 4
    * - selected profile
      - 7F
-     - 112
+     - 224
    * - decoded selects
      - F × S
-     - 384
+     - 1,536
    * - slice register
      - 256
      - 256
    * - forwarded-in register
      - 512 + F
-     - 528
+     - 544
    * - operand register (with ``op_valid``)
      - 513 + F
-     - 529
+     - 545
    * - forwarded-out register
      - 512 + F
-     - 528
+     - 544
    * - profile table (8 profiles, 6-bit select and enable per field)
      - 56F
-     - 896
+     - 1,792
    * - staging register
      - 256
      - 256
-   * - register port, ``clk`` side (address and data copy, state,
-       synchronizer)
-     - about 60
-     - 60
+   * - register port, ``clk`` side (address and data copy, busy, done,
+       request synchronizer)
+     - 56
+     - 56
    * - total in ``clk``
-     - about 2,128 + 66F + F × S
-     - about 3,570
+     - 2,124 + 66F + F × S
+     - 5,772
    * - register port, ``reg_clk`` side (held request, address and data,
        acknowledge, quiet counter, done synchronizer)
      - 59
      - 59
 
-The port registers alone number 1,600 at 32 bits (address 15, forwarded-in
-528, forwarded-out 528, operand 529).
+The port registers alone number 1,648 at 16 bits (address 15, forwarded-in
+544, forwarded-out 544, operand 545).
 
-The top holds the eight stations, 8 × (512 + F) flops (4,224 at 32 bits), four
+The top holds the eight stations, 8 × (512 + F) flops (4,352 at 16 bits), four
 ``clk`` flops for the core reset synchronizer, its distribution register and
 ``op_ready``, and 65 ``reg_clk`` flops for the register decode and the port
-reset.
+reset. Its ``clk`` flops number 4,356 at 16 bits.
 
 Scan chains
 ~~~~~~~~~~~
 
 The chain count of a level is its ``clk`` flop count divided by 250 and
-rounded up, plus one ``reg_clk`` chain. At 32 bits a partition needs 15 + 1 =
-16 chains, which hold up to 3,750 ``clk`` flops. The top needs 17 + 1 = 18
-chains, which hold up to 4,250 ``clk`` flops, so its ``clk`` flop count must
-stay at or below that figure. Both counts are set again from the synthesized
-flop count once ``FIELD_W`` is fixed, and the scan ports are sized from them.
+rounded up, plus one ``reg_clk`` chain. At 16 bits a partition needs 24 + 1 =
+25 chains, whose 24 ``clk`` chains hold up to 6,000 flops against 5,772. The
+top needs 18 + 1 = 19 chains, whose 18 ``clk`` chains hold up to 4,500 flops
+against 4,356. Both counts were set in ``rtl/adf_defs.vh`` from the
+synthesized flop counts when ``FIELD_W`` was fixed, and the scan ports are
+sized from them. The top's scan buses are 8C + T bits wide, 219 at 16 bits.
 
 Ports per edge
 ~~~~~~~~~~~~~~
+
+The partition's pins divide between its two long edges as follows.
 
 .. list-table::
    :header-rows: 1
@@ -312,16 +318,49 @@ Ports per edge
    * - Edge
      - Pins
      - Count
-     - At 32 bits
+     - At 16 bits
    * - spine
      - forwarded in and out 2 × (512 + F), register port 54, clocks and
        resets 4, ``scan_en``
      - 1,083 + 1,024 / ``FIELD_W``
-     - 1,115
+     - 1,147
    * - outer
      - address 15, operand 513 + F, scan 2C
      - 528 + 512 / ``FIELD_W`` + 2C
-     - 576
+     - 610
+
+The top's ports divide over the four die edges as follows. The 2T ports of
+the top's own chains are spread over the six channel ends, ⌈2T / 6⌉ to an end,
+starting at the west end of the channel between rows 1 and 2 and alternating
+between west and east (21 west and 17 east at 16 bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 26 10
+
+   * - Edge
+     - Ports
+     - Count
+     - At 16 bits
+   * - west
+     - address, operand and scan ports of stages 0, 2, 4 and 6, ``clk``,
+       ``op_ready``, part of the top's scan ports
+     - 4 × (528 + 512 / ``FIELD_W`` + 2C) + 2, plus its share of 2T
+     - 2,463
+   * - east
+     - address, operand and scan ports of stages 1, 3, 5 and 7,
+       ``scan_en``, the rest of the top's scan ports
+     - 4 × (528 + 512 / ``FIELD_W`` + 2C) + 1, plus its share of 2T
+     - 2,458
+   * - north
+     - ``chain_out`` 512 + F, register port 54, ``reg_clk``, ``rst_n``,
+       ``reg_rst_n``
+     - 569 + 512 / ``FIELD_W``
+     - 601
+   * - south
+     - ``chain_in`` 512 + F
+     - 512 + 512 / ``FIELD_W``
+     - 544
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -329,15 +368,19 @@ Partition outline
 The outline is a rectangle with its long edge on the spine and a height of 1.3
 times its width. Its area is the synthesized cell area plus the macro area,
 divided by the starting utilization of 0.48. The design is bus-bound, which is
-why the utilization starts low.
+why the utilization starts low. The width is rounded to a step of 0.432 um,
+which is a whole number of sites and of M5 tracks. The height is rounded to a
+step of 2.16 um, the least common multiple of the 0.27 um row height and the
+0.048 um M4 track pitch, so that a macro at the north edge sits on a row with
+its pins on M4 tracks. A core margin of 1.08 um surrounds the rows.
 
-At 32 bits the estimate is as follows. About 3,630 flops at 0.365 um² (the
-scan flop ``SDFHx1``) take 1,330 um², and the other 20,400 cells at an
-average of 0.08 um² take 1,630 um². The eight macros of 16.72 um by 42 um take
-5,618 um². The outline is then (2,960 + 5,618) / 0.48 = 17,870 um², which at
-1.3:1 gives about 117 um by 152 um. The floorplan script computes the outline
-from the synthesized netlist by the same rule and snaps it to the row and site
-grid.
+At 16 bits the first synthesis gives 4,201 um² of cells (see *Field width
+sizing*), and the eight macros of 16.72 um by 42 um take 5,618 um². The area is
+then (4,201 + 5,618) / 0.48 = 20,456 um², which at 1.3:1 gives a width of
+125.44 um. Rounded to its step this is 290 × 0.432 = 125.28 um, and 1.3 times
+that, 162.86 um, rounds to 75 × 2.16 = 162.0 um. The outline of 125.28 um by
+162.0 um holds 20,295 um², which puts the utilization at 48.4%. The floorplan
+script computes the outline from the synthesized netlist by the same rule.
 
 Macro pairs and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,42 +391,57 @@ mirrored so that its pins face those of bank 1 across one channel. The channel
 holds the word's bank multiplexer, its 64 slice flops and the write-data
 drivers.
 
-About 140 nets run the length of a channel (64 slice outputs, 64 write data,
-row address, chip enables, write enable and clocks). Kept to half of the M3
-tracks at 0.036 um, they need 140 × 2 × 0.036 = 10.1 um, so the channel is
-10.8 um, which is two strap pitches of the grid. A pair is then 2 × 16.72 +
-10.8 = 44.2 um wide and 42 um high.
+The channel width is the sum of its wires, its cells and its pin halos. About
+140 nets run the length of a channel (64 slice outputs, 64 write data, row
+address, chip enables, write enable and clocks). M3 and M5 leave about 30 free
+tracks per micrometre, so the nets need 4.7 um. The channel's cells, with the
+hold buffers of the 148 macro inputs, take about 90 um², which is 3.6 um over
+the 42 um macro height at 60% density. The halos at the two pin edges take
+2 × 1.08 um. The sum of 10.5 um is rounded up to 10.8 um, two strap pitches of
+the grid, and to 10.82 um on the 0.054 um site grid. A pair is then
+2 × 16.72 + 10.82 = 44.26 um wide and 42 um high.
 
-Words 0 and 1 sit against the south edge and words 2 and 3 against the north
-edge, two pairs side by side with the even word outermost, pushed to the outer
-edge. The pairs cover about 88 um of the outline's width, which leaves about
-26 um on the spine side for the forwarded registers and the crossbar in the
-macro rows. Along the outer edge the pairs cover 84 um, and after the core
-margin and the macro halos the free middle band of that edge is about 62 um
-long.
+Neighbouring pairs stand back to back with two macro halos (2.16 um) between
+them, because abutting macros break the M4 spacing rule along their shared
+edge. Words 0 and 1 sit against the south edge and words 2 and 3 against the
+north edge, two pairs side by side with the even word outermost, pushed to the
+outer edge. The macro rows lie on the 2.16 um step, from 2.16 um to 44.16 um
+and from 118.8 um to 160.8 um.
+
+The two pairs of a row span 44.26 + 2.18 + 44.26 = 90.7 um from the core edge
+at 1.08 um, the gap being two halos on the site grid. That leaves
+125.28 − 91.78 = 33.5 um on the spine side for the forwarded registers and the
+crossbar in the macro rows. Along the outer edge the free middle band runs from 44.16 +
+1.08 = 45.24 um to 118.8 − 1.08 = 117.72 um, which is 72.48 um long.
 
 Top die
 ~~~~~~~
 
-The die is built from rows. Four partition rows of 152 um with three channels
-of 10 um between them give a height of 4 × 152 + 3 × 10 = 638 um. Two
-partition columns of 117 um, the spine of 30 um and two outer strips of 5 um
-give a width of 2 × 117 + 30 + 2 × 5 = 274 um.
+The die is built from rows. The row pitch is the partition height plus a
+channel of at least 5 um, rounded up to 0.192 um, the least common multiple
+of the M4 and M6 track pitches (0.048 um and 0.064 um) that carry the
+partition's pins. The pins of every row then fall on the same tracks. The row
+pitch is 162.0 + 5.0 = 167.0 um rounded to 167.04 um, so the channels are
+5.04 um, and a channel over 10 um stops the floorplan. Four rows give a height
+of 4 × 162.0 + 3 × 5.04 = 663.12 um.
 
-The spine width is set by its vertical wiring. At a row boundary all 528 wires
-of a diagonal link run vertically, together with the register bus (address,
-data, eight requests and eight acknowledges), the reset distribution and the
-clock trunk, about 600 wires in all. M5 at 0.048 um and M7 at 0.064 um give
-36.5 tracks per micrometre, so 30 um gives about 1,090 tracks and the wires
-use 55% of them, which leaves room for the straps and the station cells' pin
-access.
+The spine width is set by its vertical wiring. At a row boundary the 512 + F
+wires of a diagonal link run vertically (544 at 16 bits), together with the 52
+register address and data wires and a request and an acknowledge for each of
+the eight partitions, 612 wires in all. M5 at 0.048 um and M7 at 0.064 um give
+36.5 tracks per micrometre. With 55% of them left to these wires after the
+straps and the pin access, the spine needs 612 / (36.5 × 0.55) = 30.52 um,
+which is 30.564 um on the site grid.
+
+Each outer strip is 5 um rounded up to the site grid, 5.022 um. The die is
+then 2 × 125.28 + 30.564 + 2 × 5.022 = 291.168 um wide and 663.12 um high.
 
 Each outer strip holds the buffers that every switching top port needs, about
-2,300 per side (the address, operand and scan ports of four stages), and the
+2,450 per side (the address, operand and scan ports of four stages), and the
 top's pins of those ports on M4 and M6.
 
-The top is estimated at 17,000 cells: the stations' 4,224 flops, a buffer at
-each of about 5,500 switching ports, the register decode, and the hold buffers
+The top is estimated at 17,000 cells: the stations' 4,352 flops, a buffer at
+each of about 6,000 switching ports, the register decode, and the hold buffers
 that the short crossings will need.
 
 
@@ -395,7 +453,8 @@ Partition
 
 The spine edge carries the forwarded, register, clock and reset pins and
 ``scan_en``. The outer edge carries the address, operand and scan pins. Pins
-are placed on M4 and M6, and routing uses M1 to M6.
+are placed on M4 and M6, on every second track and clear of the M6 straps.
+Signals are routed on M2 to M6.
 
 Pins are ordered bit-major on both long edges. On the spine edge, forwarded-in
 bit (f, b) sits next to forwarded-out bit (f, b), with all fields of bit b
@@ -403,13 +462,14 @@ together and bit 0 at the south end. Crossbar slice b then lies in one band
 perpendicular to the spine, and the forwarded registers line the spine edge.
 The register port, clocks, resets, ``scan_en`` and the field valids sit at the
 middle of the spine edge, between the lower and the upper half of the bits.
-The 1,115 pins leave about 0.136 um of edge per pin on two layers.
+At 16 bits the 1,147 pins spread over the 159.84 um height of the core, about
+0.139 um of edge per pin on two layers.
 
 On the outer edge the operand pins lie in the free middle band between the
 macro pairs, in the same bit-major order, with the address, ``op_valid``, the
 operand field valids and the scan pins at its middle. The operand registers
-sit beside them. The 576 pins leave about 0.11 um of edge per pin on two
-layers.
+sit beside them. At 16 bits the 610 pins spread over the 72.48 um band,
+about 0.119 um of edge per pin on two layers.
 
 Macro pins and the macro power stripes are on M4. Rows are cut around each
 macro with a halo of 1.08 um.
@@ -452,19 +512,23 @@ spine in both and the vertical pin order is the same.
      - chain out
 
 Because forwarded pins are interleaved, a crossing is a straight hop across
-the spine and a diagonal is a vertical run of one row pitch (162 um). Each
+the spine and a diagonal is a vertical run of one row pitch (167.04 um). Each
 station's flops are placed at the midpoint of their link, so no half link is
-longer than half a diagonal plus half the spine, about 96 um. ``u_station0``
-to ``u_station6`` register links 0 to 6, and ``u_station7`` registers stage 7's
-output and drives ``chain_out`` at the north end. ``chain_in`` enters at the
-south end of the spine and reaches stage 0's pins over at most about 170 um.
+longer than half a diagonal plus half the spine, 83.5 + 15.3 = 99 um.
+``u_station0`` to ``u_station6`` register links 0 to 6, and ``u_station7``
+registers stage 7's output and drives ``chain_out`` at the north end.
+``chain_in`` enters at the south end of the spine and reaches stage 0's pins
+over at most one partition height and the spine width, about 190 um.
 
 Each outer strip belongs to the top. Its pins face the partition pins of the
-same row, in the same order, so each top port runs about 5 um through its
-buffer to the partition pin. The register port, ``reg_clk``, both reset inputs,
-``scan_en``, the top's own scan chains and ``chain_out`` are at the north end
-of the spine, ``chain_in`` at the south end. ``clk`` and ``op_ready`` are on the
-west edge in the channel between rows 2 and 3.
+same row, in the same order and on the same layer, so each top port runs
+about 5 um through its buffer to the partition pin. The register port,
+``reg_clk``, both reset inputs and ``chain_out`` are at the north end of the
+spine and ``chain_in`` at the south end, on M3, M5 and M7. ``clk`` and
+``op_ready`` are on the west edge in the middle of the channel between rows 2
+and 3, and ``scan_en`` is on the east edge opposite them. The ports of the
+top's own scan chains are spread over the ends of the three channels on both
+edges, as given under Ports per edge.
 
 Signals at the top route up to M7. M7 over the partitions is available to the
 top, and the spine uses M5 and M7 for its vertical runs.
@@ -481,21 +545,35 @@ the partition and 50 ps at the top. The top's share covers the spread of the
 eight partition clock-pin arrivals and of the station flops. Both caps hold
 for ``reg_clk`` as well.
 
-The partition tree is rooted at the ``clk`` pin in the middle of the spine
-edge. It drives about 3,600 flops, the two bank clock gates and the field
-gates. Port registers are kept close to the mean arrival, because every port
-budget counts from it.
+The partition tree is rooted at the ``clk`` pin in the middle group of the
+spine edge. It drives about 5,800 flops at 16 bits and the clock gates. Port
+registers are kept close to the mean arrival, because every port budget
+counts from it. The macro clocks hang behind their two bank gates. Each bank
+gate is placed in the middle of its four macros and fed from the tree level
+that brings the macros nearest to 20 ps ahead of the register mean, which
+eases hold at the macro inputs.
 
 At the top, ``clk`` enters on the west edge in the channel between rows 2 and
-3 and runs 137 um to the spine centre. There a trunk splits north and south to
-one tap per row, at the row centres, 81 um from the centre for rows 2 and 3 and
-243 um for rows 1 and 4. Each tap drives the two partition clock pins of its
-row, which face each other across the spine, and the station flops beside
-them. The tree balances the four taps. The top's delay from its port to a
+3 and runs about 146 um along it to the spine centre. There the trunk splits
+north and south. Each half runs to a hub midway between two taps, and each hub
+drives the taps of its two rows. The taps sit on the spine at the height of
+the partition clock pins, about 84 um above the foot of each row, which puts
+them 80 um from the centre for rows 2 and 3 and 247 um for rows 1 and 4. The
+trunk and taps are placed by script and routed on M6 and M7 at twice the
+width and spacing. Each tap drives the two partition clock pins of its row,
+which face each other across the spine, and the station flops near it, and
+the tree below the taps balances them. The top's delay from its port to a
 partition clock pin is at most 595 ps minus the hardened partition's
 insertion delay, with a design target of 300 ps. The station flops are
 balanced to the partitions' register arrival, not to their clock pins, so each
 station branch carries about one partition insertion delay more than a tap.
+
+Each partition clock pin sits one buffer (about 20 ps) behind its tap's
+balanced tree. The top's clock paths are about twice as long as a partition's,
+so their on-chip variation takes about that much more from each path across
+the boundary than the budgets allow. The later partition clock gives it back
+to the partition inputs and to the hold of the operand outputs, out of the
+slack of the partition outputs.
 
 ``reg_clk`` enters at the north end and runs down the spine to the middle of
 each partition's spine edge. Its tree is small (about 60 flops per partition
@@ -534,8 +612,9 @@ data. Each such path is bounded to one ``clk`` period (889 ps) without clock
 latency and has no hold check. The copy loads at least two ``clk`` edges after
 the held request is first sampled, so the held words have settled a period
 before it. At the top, the reset ports are asynchronous, and the path from
-each to its synchronizer is bounded to one period of that synchronizer's clock
-in the same way. The bounds hold in both modes, because flops left out of the
+each to its synchronizer is bounded in the same way to one ``clk`` period,
+which is shorter than a ``reg_clk`` period and so holds for ``reg_rst_n``
+too. The bounds hold in both modes, because flops left out of the
 chains keep their functional inputs in ``shift``.
 
 
@@ -575,7 +654,7 @@ every placement. One partition SDC holds for all eight copies.
      - none
      - input 630 ps
      - set by stage 0, fed from ``chain_in`` (485 ps) through a port buffer
-       and up to 170 um of wire
+       and up to about 190 um of wire
    * - ``fwd_out_*``
      - none
      - output 450 ps
@@ -583,12 +662,13 @@ every placement. One partition SDC holds for all eight copies.
    * - ``reg_req``, ``reg_addr``, ``reg_data``, ``reg_ack``
      - 2.0 ns on ``reg_clk``
      - 2.4 ns on ``reg_clk``
-     - the top's registered run of about 560 um down the spine
+     - the top's registered run of about 570 um down the spine, from the
+       decode at the north end to row 1
    * - ``rst_n``
      - asynchronous
-     - input 450 ps
+     - input 400 ps
      - from the distribution register at the spine centre to the farthest
-       row, about 243 um
+       row, about 247 um
    * - ``reg_rst_n``
      - asynchronous
      - input 2.4 ns on ``reg_clk``
@@ -605,7 +685,8 @@ every placement. One partition SDC holds for all eight copies.
      - the 10 ns shift clock leaves ample room
 
 Minimum delays are 0 on every port at both levels. ``scan_en`` has a constant
-value in each mode, so it takes no budget.
+value in each mode, so the input delay it is given (that of ``rst_n`` in the
+partition and of the address ports at the top) is never timed.
 
 The partition budgets are rebudgeted once, after the first flat run with
 extracted parasitics across both levels. For each port group the new budget is
@@ -624,9 +705,10 @@ straps on M5 (vertical) and M6 (horizontal), starting at a 5.4 um pitch. M5
 straps run over the macros to reach their M4 supply stripes. The partition's
 power pins are its M6 straps.
 
-The top has straps on M8 and M9. Via stacks through M7 connect them to the
-partitions' M6 straps and to the spine's own M5 and M6 straps. M7 keeps the
-rest of its tracks for signals.
+The top has straps on M8 and M9 at a 10.8 um pitch, and its power pins are
+its M9 straps. M7 carries straps at a 21.6 um pitch, which join the
+partitions' M6 supply pins and the top's own M5 and M6 straps in the spine,
+strips and channels to M8. M7 keeps the rest of its tracks for signals.
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
 add, it is split as 1.5% in the partition and 1.5% at the top. Each macro is
