@@ -10,11 +10,11 @@ everything that is visible at their ports, so that a testbench and a reference
 model can be written from it. The structure behind the ports is described in
 *Partinico-ADF design plan*.
 
-Widths follow the merge field width ``FIELD_W`` (16, 32 or 64, with 32
-planned). F = 512 / ``FIELD_W`` is the number of operand fields and L = 256 /
-``FIELD_W`` the number of local fields of an entry. C is the partition's scan
-chain count and T the count of the top's own chains, both set in
-``rtl/adf_defs.vh``. Field f of a 512-bit bus is bits
+Widths follow the merge field width ``FIELD_W``, which is 16, 32 or 64 and is
+16 in the delivered design. F = 512 / ``FIELD_W`` is the number of operand
+fields and L = 256 / ``FIELD_W`` the number of local fields of an entry (32
+and 16 at 16 bits). C is the partition's scan chain count and T the count of
+the top's own chains, both set in ``rtl/adf_defs.vh``. Field f of a 512-bit bus is bits
 ``[f*FIELD_W +: FIELD_W]``, and its valid is bit f of the matching valid bus.
 
 Edges are rising edges of ``clk`` unless ``reg_clk`` is named. A signal is
@@ -328,17 +328,18 @@ A stage's ports lie in the middle band of its row.
      - in
      - 1
      -
-     - north
+     - east, channel between rows 2 and 3
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8C + T
      -
-     - west, east, north
+     - west, east
      - ``[C*s +: C]`` are stage s's chains, on its side, and ``[8C +: T]``
-       the top's own chains, at the north end
+       the top's own chains, at the ends of the channels
 
-At 32 bits ``op_field_valid`` is 128 bits wide and the scan buses 146 bits.
+At 16 bits ``op_field_valid`` is 256 bits wide and the scan buses 219 bits
+(25 chains for each stage and 19 of the top).
 
 
 Operand and forwarded outputs
@@ -393,12 +394,16 @@ A field's data loads only when its new valid is 1. When a field is invalid
 its data holds the value it last loaded, on ``op_data``, ``fwd_out_data`` and
 ``chain_out_data`` alike. The operand and forwarded registers are separate, so
 ``op_data`` holds through cycles without a header while ``fwd_out_data``
-passes upstream fields on. Field data is not reset, so a field that has never
-loaded is unknown and is not compared. Reset clears every valid but leaves the
-data as it is.
+passes upstream fields on.
 
-At 32 bits local field i lies in RAM word ⌊i / 2⌋, so a select code of 0 to
-7 picks one half of a 64-bit macro word.
+Field data is not reset. ``rst_n`` clears every valid to 0, but the data bits
+of every field are undefined after it, because at the edge that samples the
+reset a field's data may still load as it would without reset. A field's data
+is therefore compared only once the field has loaded with its valid 1 after
+the last reset.
+
+Local field i lies in RAM word ⌊i × ``FIELD_W`` / 64⌋. At 16 bits a select
+code of 0 to 15 picks one quarter of a 64-bit macro word.
 
 
 Latencies
@@ -469,10 +474,14 @@ times, and ``reg_ack`` falls at the third edge after the one that samples
 ``reg_req`` low.
 
 A requester that drops ``reg_req`` before ``reg_ack`` rises abandons the
-transfer. An abandoned transfer may or may not have taken effect and is never
-acknowledged. Software retries it, which is safe because every write is
-idempotent. A done from an abandoned transfer is never taken as the
-acknowledge of the next one.
+transfer. An acknowledge already on its way through the top's registered
+decode can still reach the port up to 4 ``reg_clk`` cycles after the drop.
+After the drop the requester therefore keeps ``reg_req`` low for at least 8
+``reg_clk`` cycles and ignores ``reg_ack`` during them. An acknowledge in that
+window belongs to the dropped transfer, which then did take effect. Without
+one the transfer may or may not have taken effect, and software retries it,
+which is safe because every write is idempotent. A done from an abandoned
+transfer is never taken as the acknowledge of the next one.
 
 Register map
 ~~~~~~~~~~~~
@@ -528,8 +537,8 @@ use either, with the same once-new-always-new rule.
 Resets
 ------
 
-Each reset can be asserted alone, in mid-traffic. Hold a reset low for at
-least four cycles of its own clock, with the clock running.
+Each reset can be asserted alone, in mid-traffic. Hold each reset low for at
+least 8 cycles of its own clock, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +560,8 @@ least four cycles of its own clock, with the clock running.
      - ``reg_req`` is ignored
 
 Neither reset clears the RAM, the staging register, the profile selects or the
-field data.
+field data, and the field data is undefined after ``rst_n``, as given under
+Operand and forwarded outputs.
 
 Outcomes of each reset alone:
 
@@ -560,8 +570,9 @@ Outcomes of each reset alone:
   reset.
 * A request still held when ``reg_rst_n`` ends is a new transfer as well. It is
   taken after the quiet window, executed and acknowledged.
-* A transfer that a reset interrupts, and that the requester drops, may or may
-  not have taken effect and is never acknowledged. Software retries it.
+* A transfer that a reset interrupts, and that the requester drops, is an
+  abandoned transfer as given under Transfers. Software retries it unless
+  ``reg_ack`` rose in the window after the drop.
 * ``reg_rst_n`` does not touch the pipeline, and ``rst_n`` does not touch the
   port side of the register port. The two resets can end in either order.
 
@@ -631,7 +642,8 @@ resource, or states that their order is free.
    * - an unmapped address
      - acknowledged, no effect
    * - a late done from an abandoned transfer and the next request
-     - the next request is taken only after the quiet window and while the
+     - the requester waits out the window after the drop, and the port takes
+       the next request only after the quiet window and while the
        synchronized done is low, so the late done never acknowledges it
    * - a request held through ``rst_n``
      - executed and acknowledged after ``rst_n`` ends
