@@ -26,8 +26,9 @@ register port and the resets had been worked out in detail.
      - Field valids load every cycle and take the reset. Only a field's data
        bits are gated, by its new valid, in the operand, forwarded and
        station registers.
-     - testbench run with valid-to-invalid field transitions at every stage
-       and station, and the four-state simulation after reset
+     - testbench runs with valid-to-invalid field transitions at every stage
+       and station, and the four-state check of both levels after reset
+       (``make fourstate``)
    * - DR2
      - A commit waits for an idle slot under full traffic and ``reg_rst_n``
        pulses. Software writes staging word 0 in the first ``reg_clk`` cycle
@@ -54,8 +55,8 @@ register port and the resets had been worked out in detail.
        select, code i for local field i, code 32 + f for upstream field f).
        Port widths and chain counts are formulas, and the specification,
        model and testbench are written in terms of ``FIELD_W``.
-     - model and testbench built and run at 16, 32 and 64 bits before the
-       width is chosen
+     - ``make bench-widths``, which runs every testbench run against the
+       model at 16, 32 and 64 bits
    * - DR4
      - The top's ``reg_ack`` was combinational from ``reg_addr`` through a
        multiplexer on ``reg_addr[19:17]``, which leaves 4.0 − 2.0 − 2.0 −
@@ -111,7 +112,9 @@ register port and the resets had been worked out in detail.
        stage.
      - minor
      - A first stage feeds only its second stage, and no chain ends on it.
-     - sign-off's crossings check after layout and the scan shift simulation
+     - sign-off's crossings check after layout, and the scan shift
+       simulation of every chain (``make scan-shift``), which fails when a
+       synchronizer's first stage is in a chain
    * - DR11
      - The operand registers could not line the outer edge, where the macro
        pairs cover about 84 um of the 152 um edge.
@@ -127,7 +130,8 @@ register port and the resets had been worked out in detail.
    * - DR13
      - The spine-edge pin count was stated as 1,150.
      - minor
-     - Corrected to 1,115 at 32 bits and given as a formula in ``FIELD_W``.
+     - Corrected to 1,115 at 32 bits and given as a formula in ``FIELD_W``
+       (1,147 at 16 bits).
      - floorplan check of pins per edge
    * - DR14
      - The locked cell counts are twice the estimates (48,000 and 34,000).
@@ -150,11 +154,15 @@ register port and the resets had been worked out in detail.
        request, and the late synchronized done acknowledges it before its
        own write has happened.
      - serious
-     - After a held request clears the port takes no request for four
-       ``reg_clk`` cycles, and then only while the synchronized done is low.
-     - testbench case that abandons a transfer just after the core's done
-       and raises the next request at once, checking that its acknowledge
-       follows its own write
+     - After a held request clears the port takes no request for a quiet
+       window, and then only while the synchronized done is low. The
+       requester keeps the request low after a drop for the time that the
+       interface gives and takes an acknowledge in that time as the dropped
+       transfer's.
+     - testbench run ``+test=late_done``, which drops commits around the
+       core's done and raises the next commit inside the drop window,
+       checking that an acknowledge in the window is counted as the dropped
+       transfer's and that the next acknowledge follows its own write
    * - R2-2
      - A request is held high through a reset of either domain. The plan said
        an interrupted transfer is never acknowledged, which leaves a
@@ -162,9 +170,11 @@ register port and the resets had been worked out in detail.
      - minor
      - A request still high when either reset ends is a new transfer, which
        is executed and acknowledged. Writes are idempotent, and a request
-       that the requester dropped is never acknowledged.
-     - testbench case that holds a request through each reset alone and
-       checks the write and the acknowledge after the reset
+       that the requester dropped is not acknowledged after the window that
+       the interface gives.
+     - testbench runs ``+test=reset_core`` and ``+test=reset_reg``, which
+       hold a request through each reset alone and check the write and the
+       acknowledge after the reset
    * - R2-3
      - The top synchronizes ``rst_n``, so the match blocks cannot see the
        edge at which the stages leave reset. A packet started near that edge
@@ -174,6 +184,7 @@ register port and the resets had been worked out in detail.
      - A new top output, ``op_ready``, equals the ``rst_n`` of the stages. A
        header is accepted when sampled at an edge where ``op_ready`` is 1,
        and match blocks start a packet only at or after that edge.
-     - testbench case that checks that a header sampled while ``op_ready``
-       is 0 is ignored and that a packet started at the first edge with
-       ``op_ready`` 1 is processed whole
+     - testbench run ``+test=op_ready``, which checks under full traffic
+       that a header sampled while ``op_ready`` is 0 is ignored and that a
+       packet started at the first edge with ``op_ready`` 1 is processed
+       whole
