@@ -21,19 +21,20 @@ and a diagonal is a vertical run of one row pitch. Every copy is the same
 hardened block, signed off once for all eight placements, and must not be
 resized or reoriented in any other way.
 
-Rows are separated by channels of 10 um. The spine is about 30 um wide and
-holds the stations, the register decode, the reset synchronizers and the
-clock trunk. Along the west and east die edges a strip about 5 um wide
-belongs to the top and holds the buffers and pins of the address, operand and
-scan ports. The die size follows from the rows and is derived in the plan.
+Each partition is 125.28 um wide and 162.0 um high, and rows are separated by
+channels of 5.04 um. The spine is 30.564 um wide and holds the stations, the
+register decode, the reset synchronizers and the clock trunk. Along the west
+and east die edges a strip 5.022 um wide belongs to the top and holds the
+buffers and pins of the address, operand and scan ports. The die is
+291.168 um wide and 663.12 um high. These sizes are derived in the plan.
 
 
 Pins and layers
 ---------------
 
-The partitions route on M1 to M6. The top routes signals up to M7, and M7
-over the partitions is the top's. Power at the top is on M8 and M9, so you
-connect to the top's M9 straps.
+The partitions route signals on M2 to M6. The top routes signals up to M7,
+and M7 over the partitions is the top's. Power at the top is on M8 and M9, so
+you connect to the top's M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -50,18 +51,24 @@ connect to the top's M9 straps.
      - M4 and M6, in the middle band of the stage's row, bit-major
    * - ``clk``, ``op_ready``
      - west
-     - in the channel between rows 2 and 3
+     - in the middle of the channel between rows 2 and 3
+   * - ``scan_en``
+     - east
+     - in the middle of the channel between rows 2 and 3
+   * - the top's own scan chains
+     - west, east
+     - M4 and M6, at the ends of the three channels
    * - ``chain_in_*``
      - south
      - centred on the spine
    * - ``chain_out_*``, register port, ``reg_clk``, ``rst_n``,
-       ``reg_rst_n``, ``scan_en``, the top's own scan chains
+       ``reg_rst_n``
      - north
      - centred on the spine
 
 Each pin in a strip faces the partition pin that it feeds, so the match and
 action blocks of a stage connect to that stage's row. Pins on the north and
-south edges are on M5 and M7.
+south edges are on M3, M5 and M7.
 
 
 Chaining two copies
@@ -99,7 +106,8 @@ falls is lost.
 
 ``scan_en`` must be 0 in functional operation. A scan shift leaves the RAM
 untouched but not the flops, so assert both resets after scan before you use
-the design again.
+the design again. In the layout built today the top's own chains are not yet
+stitched, and their ``scan_out`` bits are tied low.
 
 
 Register port software rules
@@ -119,8 +127,10 @@ The register port is write only, with one four-phase transfer at a time on
 * Raise a new request only while ``reg_ack`` is low, and drop the request
   only after ``reg_ack`` is seen high.
 * If a transfer is not acknowledged within the time given in the interface,
-  or a reset interrupts it, drop the request and retry the transfer. Every write is idempotent, so
-  a retry is always safe.
+  or a reset interrupts it, drop the request. Keep it low and watch
+  ``reg_ack`` for the time that the interface gives after a drop, and retry
+  the transfer unless an acknowledge arrived then. Every write is idempotent,
+  so a retry is always safe.
 * A commit is acknowledged only after an idle slot (``addr_valid`` 0 with
   ``addr_idle`` 1) reaches that stage, so the match block must offer idle
   slots while commits are pending.
@@ -132,8 +142,9 @@ Timing budgets
 The partition is signed off with one SDC, ``constraints/adf_stage.sdc``, in
 both modes, against the partition budgets given in the plan. Those budgets
 are set once more after the first flat run, and ``runs/`` records both sets
-with each instance's worst port-path slack. The partition is signed against
-the later set. The top is signed off with
+with each instance's worst port-path slack. The partition is to be signed
+against the later set, which ``constraints/adf_stage.sdc`` does not hold yet.
+The top is signed off with
 ``constraints/adf_top.sdc`` against the top budgets in the plan, and these are
 the figures that your blocks must meet at the top's ports. Flat timing of the
 top covers every link between the partitions.
@@ -142,26 +153,38 @@ top covers every link between the partitions.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both levels to ``build/views/``:
+A single ``make views`` target that writes the hand-off views of both levels
+is planned and not yet built. The views that exist today are written by the
+flow's own steps (``make stage-final stage-views`` and ``make top-final``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the layout of ``adf_stage`` and of the assembled ``adf_top``
-   * - LEF
-     - the abstract of each level, with its pins, blockages and power pins
-   * - Liberty
-     - the timing view of each level, one file per corner (SS and FF)
-   * - netlist
-     - the routed Verilog netlist of each level
-   * - SPEF
-     - the extracted parasitics of each level, one file per corner
-   * - SDC
-     - the constraints of each level, for ``func`` and ``shift``
+   * - ``build/views/adf_stage.lef``
+     - the abstract of ``adf_stage``, with its pins, blockages and power pins
+   * - ``build/views/adf_stage_slow.lib``, ``adf_stage_typical.lib``,
+       ``adf_stage_fast.lib``
+     - the timing view of ``adf_stage`` at SS, TT and FF, in ``func``,
+       written without port drivers
+   * - ``build/views/adf_stage.v``
+     - the routed netlist of ``adf_stage``
+   * - ``build/views/adf_stage.spef``
+     - the extracted parasitics of ``adf_stage``, one file for every corner,
+       since the kit's extraction rules hold one corner
+   * - ``build/stage/final.gds``
+     - the layout of ``adf_stage``
+   * - ``build/top/final.def``, ``final.v``, ``final.spef``
+     - the routed layout, netlist and extracted parasitics of ``adf_top``
+   * - ``build/top/final.gds``
+     - the layout of ``adf_top``, merged with the eight partition layouts
+
+No abstract or timing view of ``adf_top`` exists yet. The constraints of both
+levels, for ``func`` and ``shift``, are ``constraints/adf_stage.sdc`` and
+``constraints/adf_top.sdc``.
 
 The macros have a typical timing view only and are timed with a 10% derate,
-so every figure in the views that passes through a macro is an estimate.
+so every figure in the views that passes through a macro is an estimate. The
+macros have no layout, so both streams hold them as empty cells.
