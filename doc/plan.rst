@@ -402,8 +402,8 @@ the grid, and to 10.82 um on the 0.054 um site grid. A pair is then
 2 × 16.72 + 10.82 = 44.26 um wide and 42 um high.
 
 Neighbouring pairs stand back to back with two macro halos (2.16 um) between
-them, because abutting macros break the M4 spacing rule along their shared
-edge. Words 0 and 1 sit against the south edge and words 2 and 3 against the
+them, because abutting macros break the M4 spacing rule along the edge where
+they meet. Words 0 and 1 sit against the south edge and words 2 and 3 against the
 north edge, two pairs side by side with the even word outermost, pushed to the
 outer edge. The macro rows lie on the 2.16 um step, from 2.16 um to 44.16 um
 and from 118.8 um to 160.8 um.
