@@ -8,9 +8,10 @@ TOP_STAGE_LEF ?= build/views/adf_stage.lef
 TOP_STAGE_LIB ?= build/views/adf_stage_slow.lib
 TOP_STAGE_FAST_LIB ?= build/views/adf_stage_fast.lib
 TOP_STAGE_GDS ?= build/stage/final.gds
+TOP_STAGE_CHAINS ?= build/stage/scan_chains.txt
 TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) QT_QPA_PLATFORM=offscreen
+	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) STAGE_CHAINS=$(TOP_STAGE_CHAINS) QT_QPA_PLATFORM=offscreen
 
 # run one step on the database of the step before
 # The database is removed first and must be written again, because the layout tool can end a failed script
@@ -34,20 +35,23 @@ $(eval $(call top_step,2_partitions,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
 $(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
 $(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
-$(eval $(call top_step,6_stations,$(TOP_DIR)/5_taps.odb $(TOP_SDC)))
-$(eval $(call top_step,7_place,$(TOP_DIR)/6_stations.odb $(TOP_SDC) scripts/top_port_slack.tcl))
+$(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/top/scan.tcl))
+$(eval $(call top_step,7_stations,$(TOP_DIR)/6_scan_swap.odb $(TOP_SDC)))
+$(eval $(call top_step,8_place,$(TOP_DIR)/7_stations.odb $(TOP_SDC) scripts/top_port_slack.tcl))
+$(eval $(call top_step,9_scan_stitch,$(TOP_DIR)/8_place.odb $(TOP_SDC) $(TOP_STAGE_CHAINS) flow/top/scan.tcl scripts/top_port_slack.tcl))
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/9_scan_stitch.odb
 
 .PHONY: top-floorplan top-place
-TOP_STEPS = 1_floorplan 2_partitions 3_pins 4_grid 5_taps 6_stations 7_place
+TOP_STEPS = 1_floorplan 2_partitions 3_pins 4_grid 5_taps 6_scan_swap 7_stations 8_place 9_scan_stitch
 top-floorplan: $(patsubst %,$(TOP_DIR)/%.png,$(wordlist 1,4,$(TOP_STEPS)))
 top-place: $(patsubst %,$(TOP_DIR)/%.png,$(TOP_STEPS))
 
 # hold the top to its floorplan: channels, orientations, pin sides and layers, routing and supply layers
-TOP_CHECK_DEF ?= $(TOP_DIR)/7_place.def
+TOP_CHECK_DEF ?= $(TOP_DIR)/9_scan_stitch.def
 top_check = $(TOP_ENV) DEF=$(1) $(OPENROAD) -exit -no_init scripts/top_check_floorplan.tcl
 
 .PHONY: top-check top-check-cases
-top-check: $(TOP_DIR)/7_place.odb
+top-check: $(TOP_DIR)/9_scan_stitch.odb
 	@$(call top_check,$(TOP_CHECK_DEF)) > $(TOP_DIR)/check.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL)|checks failed' $(TOP_DIR)/check.log; exit $$status
 
@@ -66,31 +70,31 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 
 # Top flow from the clock tree on
 TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
-$(eval $(call top_step,8_cts,$(TOP_DIR)/7_place.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_CLOCK_SCRIPTS)))
+$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_CLOCK_SCRIPTS)))
 
 .PHONY: top-cts top-groute
-top-cts: $(TOP_DIR)/8_cts.png
-$(eval $(call top_step,9_groute,$(TOP_DIR)/8_cts.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
-top-groute: $(TOP_DIR)/9_groute.png
-$(eval $(call top_step,10_route,$(TOP_DIR)/9_groute.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+top-cts: $(TOP_DIR)/10_cts.png
+$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+top-groute: $(TOP_DIR)/11_groute.png
+$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
 
 # fill, check and write the final layout, netlist and parasitics
-$(TOP_DIR)/final.odb: flow/top/11_final.tcl $(TOP_DIR)/10_route.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON)
-	@echo "top 11_final"
+$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON)
+	@echo "top 13_final"
 	@rm -f $@
-	@$(TOP_ENV) $(PNR) flow/top/11_final.tcl > $(TOP_DIR)/11_final.log 2>&1 && test -f $@ \
-		|| (tail -30 $(TOP_DIR)/11_final.log; false)
+	@$(TOP_ENV) $(PNR) flow/top/13_final.tcl > $(TOP_DIR)/13_final.log 2>&1 && test -f $@ \
+		|| (tail -30 $(TOP_DIR)/13_final.log; false)
 
 # stream the top with the partition's layout
 KLAYOUT ?= klayout
-$(TOP_DIR)/final.gds: flow/top/12_gds.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
-	@echo "top 12_gds"
+$(TOP_DIR)/final.gds: flow/top/14_gds.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
+	@echo "top 14_gds"
 	@rm -f $@
-	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/12_gds.py > $(TOP_DIR)/12_gds.log 2>&1 && test -f $@ \
-		|| (tail -10 $(TOP_DIR)/12_gds.log; false)
+	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py > $(TOP_DIR)/14_gds.log 2>&1 && test -f $@ \
+		|| (tail -10 $(TOP_DIR)/14_gds.log; false)
 
 .PHONY: top-route top-final
-top-route: $(TOP_DIR)/10_route.png
+top-route: $(TOP_DIR)/12_route.png
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Flat timing across the top and its partition copies, and the clock of both levels
@@ -150,12 +154,12 @@ top-clock-report-cases: $(FLAT_INPUTS) scripts/clock/clock_report.tcl tests/case
 		echo "case clock_trunk_resistive: failed as it must"; \
 	else echo "case clock_trunk_resistive: the run did not finish"; exit 1; fi
 
-# outside delays of every partition copy by port group, for the rebudget
+# largest and smallest outside delays of every partition copy by port group, for the rebudget
 .PHONY: flat-rebudget
 flat-rebudget: $(FLAT_INPUTS) scripts/flat/outside_delays.tcl
 	@mkdir -p $(FLAT_DIR)
-	@echo "outside delays: every copy at the slow corner"
+	@echo "outside delays: every copy, setup at the slow corner and hold at the fast"
 	@$(call flat_env,$(TOP_DIR)/final.spef,$(TOP_SDC)) FLAT_DIR=$(FLAT_DIR) $(PNR) scripts/flat/outside_delays.tcl \
 		> $(FLAT_DIR)/outside_delays.log 2>&1; \
-		sed -n '/^outside delay by port group/,/^wrote/p' $(FLAT_DIR)/outside_delays.log; \
+		sed -n '/^largest outside delay by port group/,/^wrote/p' $(FLAT_DIR)/outside_delays.log; \
 		grep -q '^outside delays: done' $(FLAT_DIR)/outside_delays.log

@@ -190,26 +190,45 @@ place_port clk M6 west $middle
 place_port op_ready M4 west $middle
 place_port scan_en M6 east $middle
 
-# top scan chains in the channel ends
-set top_scan {}
+# top scan chains beside their stretch of the spine
+# The top's clk chains are cut from the spine's flops south to north, and the last, reg_clk chain ends at the
+# register decode in the north. Each chain's port pair goes to the spine end or channel end with the shortest
+# way to the middle of its stretch, since the channels are the only way across the partitions.
+set top_chains {}
 foreach bterm [$block getBTerms] {
-  if {[string match scan_* [$bterm getName]] && ![info exists placed([$bterm getName])]} {
-    lappend top_scan [$bterm getName]
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] && ![info exists placed([$bterm getName])]} {
+    lappend top_chains $index
   }
 }
-set top_scan [lsort -dictionary $top_scan]
-set ends {}
+set top_chains [lsort -integer $top_chains]
+set spine_middle [expr {([outline spine_x0] + [outline east_x]) / 2}]
+set spots [list [list south 0 0] [list north [$die yMax] 0]]
 foreach channel_index {1 2 3} {
-  foreach side {west east} {
-    lappend ends [list $channel_index $side]
-  }
+  set y [expr {$channel_index * $row_pitch - $channel / 2}]
+  lappend spots [list "west $channel_index" $y $spine_middle]
+  lappend spots [list "east $channel_index" $y [expr {[$die xMax] - $spine_middle}]]
 }
-set per_end [expr {int(ceil([llength $top_scan] / double([llength $ends])))}]
-foreach end $ends {
-  lassign $end channel_index side
-  set names [lrange $top_scan 0 $per_end-1]
-  set top_scan [lrange $top_scan $per_end end]
-  if {[llength $names] == 0} {
+set clk_chains [expr {[llength $top_chains] - 1}]
+set index 0
+foreach chain $top_chains {
+  set target [expr {$index < $clk_chains ? ($index + 0.5) * [$die yMax] / $clk_chains : [$die yMax]}]
+  set best ""
+  foreach spot $spots {
+    lassign $spot name y across
+    set cost [expr {abs($target - $y) + $across}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  lappend spot_ports($best) "scan_in\[$chain\]" "scan_out\[$chain\]"
+  incr index
+}
+foreach spot [lsort [array names spot_ports]] {
+  set names $spot_ports($spot)
+  lassign $spot side channel_index
+  if {$side in {south north}} {
+    spread_ports $names $end_pin_layers $side $spine_low $spine_high
     continue
   }
   set low [expr {$channel_index * $row_pitch - $channel + $margin}]
@@ -220,6 +239,7 @@ foreach end $ends {
   }
   spread_ports $names $side_pin_layers $side $low $high
 }
+puts "top scan ports: [join [lmap spot [lsort [array names spot_ports]] {format "%s %d" $spot [llength $spot_ports($spot)]}] {, }]"
 
 # report pins per edge and layer
 set left {}

@@ -43,6 +43,11 @@ set strap_clearance 0.1
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# scan
+set chain_max_length 250
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_pattern {sync[./]first_stage}
+set scan_band 5.0
 
 # stations and port buffers
 set port_buffer BUFx4_ASAP7_75t_R
@@ -68,9 +73,10 @@ set clock_wire_layer M5
 set trunk_layers M6-M7
 set partition_clock_delay BUFx4_ASAP7_75t_L
 set hold_margin 8
+set slew_margin 15
 
 # routing
-set route_threads 8
+set route_threads 4
 set route_bottom_layer M2
 set route_top_layer M7
 

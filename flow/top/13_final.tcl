@@ -7,7 +7,7 @@ source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
 set_thread_count $route_threads
 
 read_both_corners
-read_db $top_dir/10_route.odb
+read_db $top_dir/12_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
@@ -20,7 +20,7 @@ check_placement -verbose
 
 # check the wiring and the rules once more
 check_wiring
-drt::check_drc -output_file $top_dir/11_final_drc.rpt
+drt::check_drc -output_file $top_dir/13_final_drc.rpt
 
 # write the layout before extraction, which drops the router's patches
 write_db $top_dir/final.odb
@@ -51,3 +51,7 @@ report_design_area
 report_cell_usage
 puts "clock arrivals on extracted wires"
 report_top_clocks {ss ff}
+
+# check the scan enable's slew, which its case analysis hides from the reports above
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators

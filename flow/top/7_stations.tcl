@@ -4,7 +4,7 @@ source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
 read_slow_liberty
 
-read_db $top_dir/5_taps.odb
+read_db $top_dir/6_scan_swap.odb
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -195,5 +195,5 @@ foreach {name pattern x0 y0 x1 y1} [list \
   puts "$name: $members cells"
 }
 
-write_db $top_dir/6_stations.odb
-write_def $top_dir/6_stations.def
+write_db $top_dir/7_stations.odb
+write_def $top_dir/7_stations.def

@@ -7,7 +7,7 @@ source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
 set_thread_count $route_threads
 
 read_both_corners
-read_db $top_dir/8_cts.odb
+read_db $top_dir/10_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # route on the gcell grid
-global_route -congestion_report_file $top_dir/9_groute_congestion.rpt -verbose
+global_route -congestion_report_file $top_dir/11_groute_congestion.rpt -verbose
 
 # report the fullest gcells of the spine, the strips, the channels and the partitions
 proc outline {key} {
@@ -85,14 +85,18 @@ report_tns -max
 report_worst_slack -min
 report_partition_port_slack
 
-# repair setup, then legalize and reroute what moved
+# repair the scan enable's slew with its case analysis lifted, then setup, then legalize and reroute what
+# moved
 # Hold is left to the repair on extracted wires. On these estimates the operand outputs read hold
 # misses that extraction does not show, and padding them cost thousands of buffers that slow the
 # same outputs at the slow corner.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_dir/9_groute_congestion.rpt
+global_route -end_incremental -congestion_report_file $top_dir/11_groute_congestion.rpt
 check_placement -verbose
 
 # report both corners
@@ -115,6 +119,6 @@ report_design_area
 puts "clock arrivals on global routes"
 report_top_clocks {ss ff}
 
-write_guides $top_dir/9_groute.guide
-write_db $top_dir/9_groute.odb
-write_def $top_dir/9_groute.def
+write_guides $top_dir/11_groute.guide
+write_db $top_dir/11_groute.odb
+write_def $top_dir/11_groute.def

@@ -4,7 +4,7 @@ source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
 read_slow_liberty
 
-read_db $top_dir/6_stations.odb
+read_db $top_dir/7_stations.odb
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -93,5 +93,5 @@ foreach area {west_strip spine east_strip channels} {
     [expr {100.0 * $cell_area($area) / $row_area($area)}]]
 }
 
-write_db $top_dir/7_place.odb
-write_def $top_dir/7_place.def
+write_db $top_dir/8_place.odb
+write_def $top_dir/8_place.def

@@ -6,7 +6,7 @@ source [file dirname [info script]]/../../scripts/top_port_slack.tcl
 source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
 
 read_both_corners
-read_db $top_dir/7_place.odb
+read_db $top_dir/9_scan_stitch.odb
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -197,5 +197,5 @@ puts "clock arrivals after repair"
 report_top_clocks {ss ff}
 report_clock_latency -include_internal_latency
 
-write_db $top_dir/8_cts.odb
-write_def $top_dir/8_cts.def
+write_db $top_dir/10_cts.odb
+write_def $top_dir/10_cts.def

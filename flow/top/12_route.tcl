@@ -7,7 +7,7 @@ source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
 set_thread_count $route_threads
 
 read_both_corners
-read_db $top_dir/9_groute.odb
+read_db $top_dir/11_groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # route on the tracks along the global guides
-detailed_route -output_drc $top_dir/10_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+detailed_route -output_drc $top_dir/12_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 
 # time on extracted wires, then repair and reroute what changed
@@ -28,10 +28,10 @@ report_tns -max
 report_worst_slack -min
 report_partition_port_slack
 repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
-  -route_args [list -output_drc $top_dir/10_route_drc.rpt]
+  -route_args [list -output_drc $top_dir/12_route_drc.rpt]
 
 # report the routed layout at both corners
-detailed_route -check_only -output_drc $top_dir/10_route_drc.rpt
+detailed_route -check_only -output_drc $top_dir/12_route_drc.rpt
 check_wiring
 extract_parasitics -for_timing
 report_worst_slack -max
@@ -52,5 +52,5 @@ report_design_area
 puts "clock arrivals on extracted wires"
 report_top_clocks {ss ff}
 
-write_db $top_dir/10_route.odb
-write_def $top_dir/10_route.def
+write_db $top_dir/12_route.odb
+write_def $top_dir/12_route.def
