@@ -61,6 +61,7 @@ proc read_flat_design {mode} {
       error "$name: $::env($name) does not exist"
     }
   }
+  set_thread_count 4
   read_flat_liberty
   read_verilog $::env(STAGE_NETLIST)
   read_verilog $::env(TOP_NETLIST)

@@ -4,7 +4,9 @@ set script_dir [file dirname [info script]]
 source $script_dir/flat_design.tcl
 source $script_dir/port_paths.tcl
 
-set corner ss
+# Setup budgets come from the slow corner, hold budgets from the fast one.
+set slow ss
+set fast ff
 set out_file $::env(FLAT_DIR)/outside_delays.tsv
 read_flat_design func
 
@@ -14,12 +16,17 @@ set budget_names {addr addr_in op op_out fwd_in fwd_in fwd_out fwd_out rst_n rst
 set file [open $::env(STAGE_SDC)]
 set text [read $file]
 close $file
+# A group without a -min variable has the constraints' literal 0.
 set budgets [dict create]
+set min_budgets [dict create]
 foreach {group variable} $budget_names {
   if {![regexp "\n\\s*set $variable (\[0-9.\]+)\n" $text -> value]} {
     error "no budget $variable in $::env(STAGE_SDC)"
   }
   dict set budgets $group $value
+  set value 0
+  regexp "\n\\s*set ${variable}_min (\[0-9.\]+)\n" $text -> value
+  dict set min_budgets $group $value
 }
 foreach clock {clk reg_clk} {
   dict set periods $clock [sta::time_sta_ui [[lindex [get_clocks $clock] 0] period]]
@@ -27,6 +34,10 @@ foreach clock {clk reg_clk} {
 set uncertainty 27.0
 if {[regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> value]} {
   set uncertainty $value
+}
+set hold_uncertainty 8.0
+if {[regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> value]} {
+  set hold_uncertainty $value
 }
 
 # The last scan chain of a partition holds its reg_clk flops and takes the register port's budgets.
@@ -62,17 +73,71 @@ proc register_means {pins corner clock} {
   return [list [expr {$early / $count}] [expr {$late / $count}]]
 }
 
-# late arrival of data at a pin for each edge, launched by a clock
+# early and late arrival of data at a pin for each edge, launched by a clock
 proc data_arrivals {pin corner clock} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  set found {}
   foreach line [split $text "\n"] {
     if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+) f (\[-0-9.\]+):(\[-0-9.\]+)" $line -> \
            rise_early rise_late fall_early fall_late]} {
-      return [list rise $rise_late fall $fall_late]
+      return [list rise [list $rise_early $rise_late] fall [list $fall_early $fall_late]]
     }
   }
   return {}
+}
+
+# largest outside delay of a pin for setup: late data against the copy's mean clock
+# Input: from the copy's mean register clock to the data at its pin. Output: from the data at the pin to the next
+# edge at the copy's mean register clock, less the setup uncertainty.
+proc setup_outside {pin corner clock means} {
+  global periods uncertainty
+  lassign $means mean_early mean_late
+  set outside ""
+  foreach {edge times} [data_arrivals $pin $corner $clock] {
+    set time [lindex $times 1]
+    if {[get_property $pin direction] eq "input"} {
+      set value [expr {$time - $mean_late}]
+    } else {
+      set slack [worst_end_slack [find_timing_paths -${edge}_through $pin -path_delay max -scenes $corner \
+        -group_path_count 1]]
+      if {$slack eq ""} {
+        continue
+      }
+      set required [expr {$time + [sta::time_sta_ui $slack]}]
+      set value [expr {[dict get $periods $clock] - $uncertainty + $mean_early - $required}]
+    }
+    if {$outside eq "" || $value > $outside} {
+      set outside $value
+    }
+  }
+  return $outside
+}
+
+# smallest outside delay of a pin for hold: early data against the copy's mean clock
+# Input: from the copy's mean early register clock to the earliest data at its pin. Output: from the time before
+# which the data must not reach the pin to the same edge at the copy's mean late register clock, with the hold
+# uncertainty; it is what an output delay -min must stay under.
+proc hold_outside {pin corner clock means} {
+  global hold_uncertainty
+  lassign $means mean_early mean_late
+  set outside ""
+  foreach {edge times} [data_arrivals $pin $corner $clock] {
+    set time [lindex $times 0]
+    if {[get_property $pin direction] eq "input"} {
+      set value [expr {$time - $mean_early}]
+    } else {
+      set slack [worst_end_slack [find_timing_paths -${edge}_through $pin -path_delay min -scenes $corner \
+        -group_path_count 1]]
+      if {$slack eq ""} {
+        continue
+      }
+      set required [expr {$time - [sta::time_sta_ui $slack]}]
+      set value [expr {$mean_late + $hold_uncertainty - $required}]
+    }
+    if {$outside eq "" || $value < $outside} {
+      set outside $value
+    }
+  }
+  return $outside
 }
 
 set levels [dict create]
@@ -84,12 +149,15 @@ foreach clock {clk reg_clk} {
 
 # measure every budgeted pin of every copy
 set out [open $out_file w]
-puts $out "copy\tgroup\tpin\toutside_ps"
-set seen [dict create]
+puts $out "copy\tgroup\tpin\toutside_max_ps\toutside_min_ps"
+set largest_seen [dict create]
+set smallest_seen [dict create]
 foreach copy [partition_copies] {
   set chains [llength [get_pins $copy/scan_in*]]
   foreach clock {clk reg_clk} {
-    dict set means $clock [register_means [dict get $levels $clock $copy] $corner $clock]
+    foreach corner [list $slow $fast] {
+      dict set means $clock $corner [register_means [dict get $levels $clock $copy] $corner $clock]
+    }
   }
   foreach pin [get_pins $copy/*] {
     set group [budget_group $pin $chains]
@@ -97,98 +165,99 @@ foreach copy [partition_copies] {
       continue
     }
     set clock [group_clock $group]
-    lassign [dict get $means $clock] mean_early mean_late
-    set arrivals [data_arrivals $pin $corner $clock]
-    if {![llength $arrivals]} {
+    set largest [setup_outside $pin $slow $clock [dict get $means $clock $slow]]
+    set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
+    if {$largest eq "" && $smallest eq ""} {
       continue
     }
-    set outside ""
-    if {[get_property $pin direction] eq "input"} {
-      # from the copy's mean register clock to the data at its pin
-      foreach {edge time} $arrivals {
-        set value [expr {$time - $mean_late}]
-        if {$outside eq "" || $value > $outside} {
-          set outside $value
-        }
-      }
-    } else {
-      # from the data at the pin to the next edge at the copy's mean register clock
-      foreach {edge time} $arrivals {
-        set ends [find_timing_paths -${edge}_through $pin -path_delay max -scenes $corner -group_path_count 1]
-        set slack [worst_end_slack $ends]
-        if {$slack eq ""} {
-          continue
-        }
-        set required [expr {$time + [sta::time_sta_ui $slack]}]
-        set value [expr {[dict get $periods $clock] - $uncertainty + $mean_early - $required}]
-        if {$outside eq "" || $value > $outside} {
-          set outside $value
-        }
-      }
+    puts $out [format "%s\t%s\t%s\t%s\t%s" $copy $group [get_full_name $pin] \
+      [expr {$largest eq "" ? "-" : [format %.1f $largest]}] [expr {$smallest eq "" ? "-" : [format %.1f $smallest]}]]
+    if {$largest ne "" && (![dict exists $largest_seen $group $copy] || $largest > [dict get $largest_seen $group $copy])} {
+      dict set largest_seen $group $copy $largest
     }
-    if {$outside eq ""} {
-      continue
-    }
-    puts $out [format "%s\t%s\t%s\t%.1f" $copy $group [get_full_name $pin] $outside]
-    if {![dict exists $seen $group $copy] || $outside > [dict get $seen $group $copy]} {
-      dict set seen $group $copy $outside
+    if {$smallest ne "" && (![dict exists $smallest_seen $group $copy] || $smallest < [dict get $smallest_seen $group $copy])} {
+      dict set smallest_seen $group $copy $smallest
     }
   }
 }
 close $out
 
-# print the largest outside delay of each group by copy, and the budgets from them
-set copies [partition_copies]
-puts "outside delay by port group and copy at corner $corner (ps), from the copy's mean register clock"
-puts [format "%-8s %s %8s %8s %8s" group [join [lmap copy $copies {format %8s [string range $copy 2 end]}] ""] \
-  largest budget new]
-foreach {group variable} $budget_names {
-  if {![dict exists $seen $group]} {
-    continue
-  }
-  set line [format "%-8s" $group]
-  set largest ""
-  foreach copy $copies {
-    if {[dict exists $seen $group $copy]} {
-      set value [dict get $seen $group $copy]
-      append line [format " %7.1f" $value]
-      if {$largest eq "" || $value > $largest} {
-        set largest $value
-      }
-    } else {
-      append line [format " %7s" -]
-    }
-  }
-  set new [expr {int(ceil($largest / 5.0 - 1e-9)) * 5}]
-  append line [format " %8.1f %8s %8d" $largest [dict get $budgets $group] $new]
-  puts $line
+# new budgets: the largest delay rounded up and the smallest rounded down to 5 ps, never below 0
+proc new_max {value} {
+  return [expr {int(ceil($value / 5.0 - 1e-9)) * 5}]
+}
+proc new_min {value} {
+  return [expr {max(0, int(floor($value / 5.0 + 1e-9)) * 5)}]
+}
+proc extreme {seen group function} {
+  return [tcl::mathfunc::$function {*}[dict values [dict get $seen $group]]]
 }
 
-# print each copy's margin under both budget sets: budget less the outside delay seen
-puts "budget less outside delay, worst group of each copy (ps)"
-puts [format "%-10s %9s %-8s %9s %-8s" copy "first" group "new" group]
-foreach copy $copies {
-  set worst_first ""
-  set worst_new ""
+# print one group table by copy with its budget and the new one
+proc print_table {title seen function budgets rounding} {
+  global budget_names
+  set copies [partition_copies]
+  puts $title
+  puts [format "%-8s %s %8s %8s %8s" group [join [lmap copy $copies {format %8s [string range $copy 2 end]}] ""] \
+    [expr {$function eq "max" ? "largest" : "smallest"}] budget new]
   foreach {group variable} $budget_names {
-    if {![dict exists $seen $group $copy]} {
+    if {![dict exists $seen $group]} {
       continue
     }
-    set value [dict get $seen $group $copy]
-    set largest [tcl::mathfunc::max {*}[dict values [dict get $seen $group]]]
-    set new [expr {int(ceil($largest / 5.0 - 1e-9)) * 5}]
-    set first_margin [expr {[dict get $budgets $group] - $value}]
-    set new_margin [expr {$new - $value}]
-    if {$worst_first eq "" || $first_margin < [lindex $worst_first 0]} {
-      set worst_first [list $first_margin $group]
+    set line [format "%-8s" $group]
+    foreach copy $copies {
+      if {[dict exists $seen $group $copy]} {
+        append line [format " %7.1f" [dict get $seen $group $copy]]
+      } else {
+        append line [format " %7s" -]
+      }
     }
-    if {$worst_new eq "" || $new_margin < [lindex $worst_new 0]} {
-      set worst_new [list $new_margin $group]
+    set value [extreme $seen $group $function]
+    append line [format " %8.1f %8s %8d" $value [dict get $budgets $group] [$rounding $value]]
+    puts $line
+  }
+}
+print_table "largest outside delay by port group and copy at corner $slow (ps), from the copy's mean register clock" \
+  $largest_seen max $budgets new_max
+print_table "smallest outside delay by port group and copy at corner $fast (ps), from the copy's mean register clock" \
+  $smallest_seen min $min_budgets new_min
+
+# print each copy's margin under both budget sets: the budget's room against the outside delay seen
+# Setup: budget less the largest delay. Hold: the smallest delay less the -min budget.
+puts "budget margin against the outside delay, worst group of each copy (ps)"
+puts [format "%-10s %9s %-8s %9s %-8s %9s %-8s %9s %-8s" copy "setup" first "hold" first "setup" new "hold" new]
+foreach copy [partition_copies] {
+  set worst [dict create]
+  foreach {group variable} $budget_names {
+    foreach {kind seen} [list setup $largest_seen hold $smallest_seen] {
+      if {![dict exists $seen $group $copy]} {
+        continue
+      }
+      set value [dict get $seen $group $copy]
+      if {$kind eq "setup"} {
+        set margins [list first [expr {[dict get $budgets $group] - $value}] \
+                          new [expr {[new_max [extreme $seen $group max]] - $value}]]
+      } else {
+        set margins [list first [expr {$value - [dict get $min_budgets $group]}] \
+                          new [expr {$value - [new_min [extreme $seen $group min]]}]]
+      }
+      foreach {set margin} $margins {
+        if {![dict exists $worst $set $kind] || $margin < [lindex [dict get $worst $set $kind] 0]} {
+          dict set worst $set $kind [list $margin $group]
+        }
+      }
     }
   }
-  puts [format "%-10s %9.1f %-8s %9.1f %-8s" $copy {*}$worst_first {*}$worst_new]
+  set line [format "%-10s" $copy]
+  foreach set {first new} {
+    foreach kind {setup hold} {
+      lassign [dict get $worst $set $kind] margin group
+      append line [format " %9.1f %-8s" $margin $group]
+    }
+  }
+  puts $line
 }
-report_copy_port_slack {ss ff}
+report_copy_port_slack [list $slow $fast]
 puts "wrote $out_file"
 puts "outside delays: done"
 exit 0
