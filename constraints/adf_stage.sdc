@@ -58,16 +58,28 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
+# The functional budgets were set once from flat timing of the routed top with the partition in all
+# eight places: -max is the largest delay outside any copy at SS, rounded up to 5 ps, and -min the smallest
+# at FF, rounded down to 5 ps.
 if {$mode eq "func"} {
-    set addr_in 400
-    set op_out 445
-    set fwd_in 630
-    set fwd_out 450
-    set rst_in 400
-    set reg_in 2400
-    set reg_out 2400
-    set scan_in_core 400
-    set scan_out_core 445
+    set addr_in 405
+    set addr_in_min 15
+    set op_out 425
+    set op_out_min 15
+    set fwd_in 610
+    set fwd_in_min 10
+    set fwd_out 335
+    set fwd_out_min 5
+    set rst_in 335
+    set rst_in_min 115
+    set reg_in 2145
+    set reg_in_min 35
+    set reg_out 2035
+    set reg_out_min 10
+    set scan_in_core 405
+    set scan_in_core_min 15
+    set scan_out_core 420
+    set scan_out_core_min 15
 } else {
     set addr_in 4500
     set op_out 4500
@@ -78,31 +90,34 @@ if {$mode eq "func"} {
     set reg_out 4500
     set scan_in_core 4500
     set scan_out_core 4500
+    foreach budget {addr_in op_out fwd_in fwd_out rst_in reg_in reg_out scan_in_core scan_out_core} {
+        set ${budget}_min 0
+    }
 }
 
 # clk: address port
 set_input_delay {*}$core -max $addr_in [get_ports addr_*]
-set_input_delay {*}$core -min 0 [get_ports addr_*]
+set_input_delay {*}$core -min $addr_in_min [get_ports addr_*]
 
 # clk: operand port
 set_output_delay {*}$core -max $op_out [get_ports op_*]
-set_output_delay {*}$core -min 0 [get_ports op_*]
+set_output_delay {*}$core -min $op_out_min [get_ports op_*]
 
 # clk: forwarded operand
 set_input_delay {*}$core -max $fwd_in [get_ports fwd_in_*]
-set_input_delay {*}$core -min 0 [get_ports fwd_in_*]
+set_input_delay {*}$core -min $fwd_in_min [get_ports fwd_in_*]
 set_output_delay {*}$core -max $fwd_out [get_ports fwd_out_*]
-set_output_delay {*}$core -min 0 [get_ports fwd_out_*]
+set_output_delay {*}$core -min $fwd_out_min [get_ports fwd_out_*]
 
 # clk: reset and scan enable from the spine centre
 set_input_delay {*}$core -max $rst_in [get_ports {rst_n scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -min $rst_in_min [get_ports {rst_n scan_en}]
 
 # reg_clk: register port and its reset
 set_input_delay {*}$register -max $reg_in [get_ports {reg_req reg_addr* reg_data* reg_rst_n}]
-set_input_delay {*}$register -min 0 [get_ports {reg_req reg_addr* reg_data* reg_rst_n}]
+set_input_delay {*}$register -min $reg_in_min [get_ports {reg_req reg_addr* reg_data* reg_rst_n}]
 set_output_delay {*}$register -max $reg_out [get_ports reg_ack]
-set_output_delay {*}$register -min 0 [get_ports reg_ack]
+set_output_delay {*}$register -min $reg_out_min [get_ports reg_ack]
 
 # Scan chains: the last chain holds the reg_clk flops, every other chain the clk flops
 set chains [llength [get_ports scan_in*]]
@@ -114,13 +129,13 @@ for {set chain 0} {$chain < $last} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max $scan_in_core $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min $scan_in_core_min $core_scan_in
 set_output_delay {*}$core -max $scan_out_core $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core -min $scan_out_core_min $core_scan_out
 set_input_delay {*}$register -max $reg_in [get_ports "scan_in\[$last\]"]
-set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last\]"]
+set_input_delay {*}$register -min $reg_in_min [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$register -max $reg_out [get_ports "scan_out\[$last\]"]
-set_output_delay {*}$register -min 0 [get_ports "scan_out\[$last\]"]
+set_output_delay {*}$register -min $reg_out_min [get_ports "scan_out\[$last\]"]
 
 # Register port crossings
 # clk and reg_clk are asynchronous. A path between them ends only at the first stage of a synchronizer or at

@@ -1,44 +1,50 @@
-# Partinico-ADF stage partition: first port budgets
+# Partinico-ADF stage partition: port budgets from flat timing
 
 [[timing.port]]
-name = ["addr_*", "scan_en", "rst_n"]
+name = ["addr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.015, 0.405]
+
+[[timing.port]]
+name = ["scan_en", "rst_n"]
+modes = ["func"]
+input_ns = [0.115, 0.335]
 
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.015, 0.425]
 
 [[timing.port]]
 name = ["fwd_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.630]
+input_ns = [0.010, 0.610]
 
 [[timing.port]]
 name = ["fwd_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.005, 0.335]
 
 [[timing.port]]
 name = ["reg_req", "reg_addr*", "reg_data*", "reg_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 2.4]
+input_ns = [0.035, 2.145]
 
 [[timing.port]]
 name = ["reg_ack"]
 modes = ["func"]
-output_ns = [0.0, 2.4]
+output_ns = [0.010, 2.035]
 
+# The last chain takes the register port's budgets, so these bounds hold for both kinds of chain.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.035, 0.405]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.015, 0.420]
 
 [[timing.port]]
 name = ["addr_*", "fwd_in_*", "reg_req", "reg_addr*", "reg_data*", "rst_n", "reg_rst_n", "scan_en", "scan_in*"]
