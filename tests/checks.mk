@@ -1,6 +1,6 @@
 # Project checks: four-state reset, scan shift and threshold share
 
-.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases vt-share vt-share-cases
+.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases
 
 # Four-state reset of both levels from the RTL
 FOURSTATE_DIR ?= build/fourstate
@@ -69,6 +69,27 @@ scan-shift-cases: $(SCAN_CELL_DIR)/models.done
 		if [ $$status -ne 0 ] && grep -q 'synchronizer first stage' $(SCAN_DIR)/cases/scan_ends_on_first_stage.log; then \
 			echo "case scan_ends_on_first_stage: failed as it must"; \
 		else echo "case scan_ends_on_first_stage: the check did not fail on the first stage"; exit 1; fi
+
+# Scan shift of the routed top, whose chains pass through the partition netlist
+TOP_SCAN_NETLIST := build/top/final.v
+TOP_SCAN_CHAIN_FILE := build/top/scan_chains.txt
+TOP_SCAN_MORE := build/stage/final.v
+TOP_SCAN_DIR := build/scan/adf_top
+
+scan-shift-top: $(SCAN_CELL_DIR)/models.done
+	@$(SCAN_RUN) $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN_FILE) adf_top $(TOP_SCAN_DIR) $(TOP_SCAN_MORE)
+
+# Require swapped top scan inputs to fail
+scan-shift-top-cases: $(SCAN_CELL_DIR)/models.done
+	@mkdir -p $(TOP_SCAN_DIR)/cases
+	@sed -f tests/cases/top_scan_in_swapped.sed $(TOP_SCAN_NETLIST) > $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.v
+	@echo "case top_scan_in_swapped: expecting chains to shift wrongly"
+	@$(SCAN_RUN) $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.v $(TOP_SCAN_CHAIN_FILE) adf_top \
+		$(TOP_SCAN_DIR)/cases/top_scan_in_swapped $(TOP_SCAN_MORE) > $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.log 2>&1; \
+		status=$$?; grep -E '^FAIL' $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL chain' $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.log; then \
+			echo "case top_scan_in_swapped: failed as it must"; \
+		else echo "case top_scan_in_swapped: the check did not fail on a chain"; exit 1; fi
 
 # SLVT share of a netlist, at most a quarter of the cells
 VT_NETLIST ?= build/stage/9_repair.v

@@ -1,11 +1,12 @@
 #!/usr/bin/env tclsh
 # Scan chain table for the shift simulation
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: chains.tcl NETLIST CHAIN_FILE OUTPUT_VH"
+if {[llength $argv] < 3} {
+    puts stderr "usage: chains.tcl NETLIST CHAIN_FILE OUTPUT_VH \[PARTITION_NETLIST...\]"
     exit 2
 }
 lassign $argv netlist chain_file output
+set more_netlists [lrange $argv 3 end]
 
 # Read the chain file
 set chains {}
@@ -22,69 +23,113 @@ if {[llength $chains] == 0} {
 }
 puts "chains: [llength $chains] chains in $chain_file"
 
-# Map every net to the cell pin that drives it
-set channel [open $netlist]
-set text [read $channel]
-close $channel
+# Map every net of every module to the pin that drives it, reading the
+# partition netlists first so that the top knows their output ports
+set top_module ""
+foreach file [lreverse [list $netlist {*}$more_netlists]] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
 
-set cell_count 0
-foreach statement [split $text ";"] {
-    if {![regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> cell instance pins]} {
-        continue
-    }
-    incr cell_count
-    foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
-        set net [string trimleft $net "\\"]
-        if {$pin in {Y Q QN}} {
-            set driver($net) [list $cell $instance $pin]
+    set module ""
+    set cell_count 0
+    foreach statement [split $text ";"] {
+        if {[regexp {^\s*(?:endmodule\s+)?module\s+(\w+)} $statement -> module]} {
+            set outputs($module) {}
+            continue
         }
-        set pin_net($instance,$pin) $net
-    }
-}
-puts "chains: $cell_count cell instances in $netlist"
+        if {[regexp {^\s*output\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*$} $statement -> msb lsb port]} {
+            if {$msb eq ""} {
+                lappend outputs($module) $port
+            } else {
+                for {set bit $lsb} {$bit <= $msb} {incr bit} {
+                    lappend outputs($module) "$port\[$bit\]"
+                }
+            }
+            continue
+        }
+        if {![regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> cell instance pins]} {
+            continue
+        }
+        incr cell_count
+        set instance [string trimleft $instance "\\"]
+        foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
 
-# Walk back from scan_out to scan_in, counting flops and inversions
-proc trace_chain {in out} {
-    global driver pin_net first_stages
-    set net "scan_out\[$out\]"
+            # Split a bus into its bits, the last element being bit 0
+            if {[string match "\{*" $net]} {
+                set bits [lreverse [split [string trim $net "{} \n"] ","]]
+                for {set bit 0} {$bit < [llength $bits]} {incr bit} {
+                    lappend connections "$pin\[$bit\]" [string trim [lindex $bits $bit]]
+                }
+            } else {
+                set connections [list $pin $net]
+            }
+
+            foreach {pin net} $connections {
+                set net [string trimleft $net "\\"]
+                if {$pin in {Y Q QN} || ([info exists outputs($cell)] && $pin in $outputs($cell))} {
+                    set driver($module,$net) [list $cell $instance $pin]
+                }
+                set pin_net($module,$instance,$pin) $net
+            }
+            unset connections
+        }
+    }
+    set top_module $module
+    puts "chains: $cell_count cell instances in $file"
+}
+
+# Walk back from an output net to a scan input port, counting flops and
+# inversions, and through a partition from its scan output to its scan input
+proc trace_back {module net} {
+    global driver pin_net outputs
     set flops 0
     set inversions 0
+    set first_stages {}
     for {set step 0} {$step < 100000} {incr step} {
-        if {$net eq "scan_in\[$in\]"} {
-            return [list $flops $inversions ""]
+        if {[string match {scan_in\[*} $net]} {
+            return [list $flops $inversions $first_stages $net ""]
         }
         if {$net eq ""} {
-            return [list $flops $inversions "reaches an open scan input"]
+            return [list $flops $inversions $first_stages "" "reaches an open scan input"]
         }
-        if {[string match {scan_in\[*} $net]} {
-            return [list $flops $inversions "starts at $net"]
+        if {![info exists driver($module,$net)]} {
+            return [list $flops $inversions $first_stages "" "ends at undriven net $net"]
         }
-        if {![info exists driver($net)]} {
-            return [list $flops $inversions "ends at undriven net $net"]
-        }
-        lassign $driver($net) cell instance pin
-        if {[regexp {^(SDF|DFF)} $cell]} {
+        lassign $driver($module,$net) cell instance pin
+        if {[info exists outputs($cell)]} {
+            lassign [trace_back $cell $pin] inner_flops inner_inversions inner_stages port problem
+            incr flops $inner_flops
+            incr inversions $inner_inversions
+            foreach stage $inner_stages {
+                lappend first_stages "$instance/$stage"
+            }
+            if {$problem ne ""} {
+                return [list $flops $inversions $first_stages "" "in $instance $problem"]
+            }
+            set net $pin_net($module,$instance,$port)
+        } elseif {[regexp {^(SDF|DFF)} $cell]} {
             incr flops
             if {[string match {*_sync.first_stage*} $instance]} {
-                lappend first_stages [string trimleft $instance "\\"]
+                lappend first_stages $instance
             }
             if {$pin eq "QN"} {
                 incr inversions
             }
-            if {![info exists pin_net($instance,SI)]} {
-                return [list $flops $inversions "reaches $cell $instance without a scan input"]
+            if {![info exists pin_net($module,$instance,SI)]} {
+                return [list $flops $inversions $first_stages "" "reaches $cell $instance without a scan input"]
             }
-            set net $pin_net($instance,SI)
+            set net $pin_net($module,$instance,SI)
         } elseif {[regexp {^(INV|CKINV)} $cell]} {
             incr inversions
-            set net $pin_net($instance,A)
+            set net $pin_net($module,$instance,A)
         } elseif {[regexp {^BUF} $cell]} {
-            set net $pin_net($instance,A)
+            set net $pin_net($module,$instance,A)
         } else {
-            return [list $flops $inversions "passes through $cell $instance"]
+            return [list $flops $inversions $first_stages "" "passes through $cell $instance"]
         }
     }
-    return [list $flops $inversions "does not end"]
+    return [list $flops $inversions $first_stages "" "does not end"]
 }
 
 # Write the table that the bench includes
@@ -94,7 +139,11 @@ set lines {}
 set index 0
 foreach chain $chains {
     lassign $chain id in out clock length
-    lassign [trace_chain $in $out] flops inversions problem
+    lassign [trace_back $top_module "scan_out\[$out\]"] flops inversions stages port problem
+    lappend first_stages {*}$stages
+    if {$problem eq "" && $port ne "scan_in\[$in\]"} {
+        set problem "starts at $port"
+    }
     set invert [expr {$inversions % 2}]
     set words [expr {$invert ? "inverting" : "not inverting"}]
     puts "chains: chain $id scan_in\[$in\] $clock, $length flops listed, $flops traced, $words"
@@ -111,7 +160,7 @@ foreach chain $chains {
 }
 
 set channel [open $output w]
-puts $channel "// Generated by scripts/scan/chains.tcl from $chain_file and $netlist"
+puts $channel "// Generated by scripts/scan/chains.tcl from $chain_file and [join [list $netlist {*}$more_netlists] {, }]"
 puts $channel "localparam CHAINS = [llength $chains];"
 puts $channel "localparam SCAN_WIDTH = $width;"
 puts $channel "initial begin"

@@ -27,7 +27,7 @@ mkdir -p "$work"
 
 # Trace the chains for their inversion
 echo "scan: tracing $chain_file in $netlist"
-tclsh scripts/scan/chains.tcl "$netlist" "$chain_file" "$work/scan_chains.vh" > "$work/chains.log" 2>&1
+tclsh scripts/scan/chains.tcl "$netlist" "$chain_file" "$work/scan_chains.vh" "$@" > "$work/chains.log" 2>&1
 status=$?
 grep -E 'warning|FAIL|chains: [0-9]+ ' "$work/chains.log"
 if [ $status -ne 0 ]; then
