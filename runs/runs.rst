@@ -1,0 +1,143 @@
+Runs
+====
+
+Each row is one run that decided something. Setup is the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 27 ps of uncertainty, hold the worse of SS
+and FF. Area is standard-cell area without macros, partitions, taps and fill.
+A dash means the figure does not exist at that stage. The record of each run
+gives its commands, its failing paths or report lines and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 15 9 7 12 8 6 9 12
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - sizing at 16, 32 and 64 bits
+     - both
+     - synthesis
+     - met by the synthesis estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,201 (16 bits)
+     - sizing
+   * - partition, first placement
+     - partition
+     - detailed placement
+     - +59.5
+     - 0
+     - -8.6 (ideal clocks)
+     - \-
+     - \-
+     - 5,200
+     - stage-route-1
+   * - partition, first route
+     - partition
+     - routed, stream
+     - +24.4
+     - 0
+     - +9.8
+     - 0
+     - 442
+     - 5,708
+     - stage-route-1
+   * - partition, macro pairs apart
+     - partition
+     - routed, stream
+     - +6.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,805
+     - stage-signoff-1
+   * - partition, first whole sign-off
+     - partition
+     - sign-off
+     - +7.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,805
+     - stage-signoff-1
+   * - top, placement on the partition's views
+     - top
+     - detailed placement
+     - +41.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,207
+     - top-route-1
+   * - top, first route
+     - top
+     - routed, stream
+     - +5.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,824
+     - top-route-1
+   * - flat, first budgets
+     - both
+     - flat timing
+     - +6.2
+     - 0
+     - +4.9
+     - \-
+     - \-
+     - \-
+     - rebudget
+   * - top, own scan chains
+     - top
+     - routed, stream
+     - +28.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,389
+     - top-scan-1
+   * - partition after the rebudget
+     - partition
+     - routed, stream
+     - +37.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,668
+     - rebudget
+   * - top after the rebudget
+     - top
+     - routed, stream
+     - +11.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,575
+     - rebudget
+   * - flat after the rebudget
+     - both
+     - flat timing
+     - +32.4
+     - 0
+     - +5.3
+     - \-
+     - \-
+     - \-
+     - rebudget
