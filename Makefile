@@ -64,3 +64,39 @@ bench-widths:
 		done < tb/plusargs.txt; \
 	done; \
 	exit $$failed
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+.PHONY: views
+views: stage-views top-final
+	@mkdir -p $(HANDOFF)
+	cp build/views/adf_stage.lef build/views/adf_stage_slow.lib build/views/adf_stage_typical.lib \
+		build/views/adf_stage_fast.lib build/views/adf_stage.v build/views/adf_stage.spef $(HANDOFF)/
+	cp build/stage/final.gds $(HANDOFF)/adf_stage.gds
+	cp build/top/final.v $(HANDOFF)/adf_top.v
+	cp build/top/final.spef $(HANDOFF)/adf_top.spef
+	cp build/top/final.gds $(HANDOFF)/adf_top.gds
+	cp constraints/adf_stage.sdc constraints/adf_top.sdc $(HANDOFF)/
+	@echo "views: written to $(HANDOFF)"
+
+# Every level from the sources to sign-off, then the project's own checks
+SIGNOFF_CORES ?= 6
+OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
+	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
+	flat-timing flat-timing-cases top-clock-report top-clock-report-cases bench-widths
+.PHONY: signoff signoff-stage signoff-top own-checks
+signoff: views
+	@failed=""; \
+	for target in signoff-stage signoff-top "own-checks VT_NETLIST=build/stage/final.v" "vt-share VT_NETLIST=build/top/final.v"; do \
+		$(MAKE) -k $$target || failed="$$failed [$$target]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+signoff-stage:
+	signoff run signoff/adf_stage.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES)
+
+own-checks: $(OWN_CHECKS)
