@@ -119,11 +119,18 @@ module adf_tb;
     int    seed;
 
     // Clocks
+    // Every delay in the bench is a constant. A single computed delay makes the simulator schedule the
+    // whole design in its slower way, and the runs take about 1.4 times as long.
+    localparam real CLK_PERIOD_NS = 0.889;
+
     initial begin
-        period_ns = 0.889;
-        void'($value$plusargs("period_ns=%f", period_ns));
         clk = 1'b0;
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        period_ns = CLK_PERIOD_NS;
+        void'($value$plusargs("period_ns=%f", period_ns));
     end
 
     // reg_clk is asynchronous to clk, so its phase is not a multiple of the clk half period
@@ -195,7 +202,7 @@ module adf_tb;
     initial begin
         watchdog_ns = 60000.0;
         #1;
-        #(watchdog_ns);
+        repeat (int'(watchdog_ns / 1000.0)) #1000;
         $display("ERROR watchdog: %s still running after %0.0f ns", test_name, watchdog_ns);
         $display("BENCH FAIL");
         $error("watchdog expired");
@@ -353,15 +360,17 @@ module adf_tb;
         int  profile;
         bit  chain;
         int  slot;
+        logic [7:0] allowed;
         slot = (cycle + 1) % 8;
         for (int s = 0; s < 8; s++) begin
             valid = 1'b0;
             idle = 1'b0;
             chain = traffic_below(100) < chain_percent[s];
             index = read_count[s] > 0 ? read_list[s][traffic_below(read_count[s])] : traffic_below(512);
+            allowed = (profile_mask[s] != 0 ? 8'(profile_mask[s]) : 8'hff) & ~profiles_in_write(s);
             profile = traffic_below(8);
-            if (profile_mask[s] != 0) begin
-                while (!profile_mask[s][profile]) profile = traffic_below(8);
+            if (allowed != 8'hff && allowed != 0) begin
+                while (!allowed[profile]) profile = traffic_below(8);
             end
             case (mode[s])
                 MODE_IDLE: idle = 1'b1;
@@ -451,24 +460,47 @@ module adf_tb;
     int           drop_age;
     int           dropped_acks;
     int           early_raise_gap;
+    // Queued writes go up back to back, each as soon as the last acknowledge has fallen
+    logic [51:0]  queued [$];
+    int           queued_total;
+    int           queued_done;
+    bit           transfer_queued;
+    logic [31:0]  port_state;
 
     function automatic bit is_commit(input logic [19:0] addr);
         return addr[16:0] == COMMIT_WORD;
     endfunction
 
-    // Raise a request as told, in the agent's own process
-    function automatic void agent_raise();
+    // Raise a request, with its address and data in the same reg_clk cycle
+    function automatic void agent_raise(input logic [19:0] addr, input logic [31:0] data);
         reg_req = 1'b1;
-        reg_addr = command_addr;
-        reg_data = command_data;
-        transfer_addr = command_addr;
-        transfer_data = command_data;
+        reg_addr = addr;
+        reg_data = data;
+        transfer_addr = addr;
+        transfer_data = data;
         transfer_acked = 1'b0;
         transfer_wait = 0;
-        idle_at_raise = idle_slots[command_addr[19:17]];
-        reference.begin_transfer(command_addr, command_data);
-        raises_done++;
+        idle_at_raise = idle_slots[addr[19:17]];
+        reference.begin_transfer(addr, data);
         agent_state = AGENT_REQUEST;
+    endfunction
+
+    // Raise the next request: a command of the test thread first, then the queue
+    function automatic bit agent_raise_next();
+        logic [51:0] next;
+        if (raises_asked != raises_done) begin
+            agent_raise(command_addr, command_data);
+            transfer_queued = 1'b0;
+            raises_done++;
+            return 1'b1;
+        end
+        if (queued.size() > 0) begin
+            next = queued.pop_front();
+            agent_raise(next[51:32], next[31:0]);
+            transfer_queued = 1'b1;
+            return 1'b1;
+        end
+        return 1'b0;
     endfunction
 
     function automatic void agent_drop();
@@ -478,7 +510,31 @@ module adf_tb;
         dropped_open = !transfer_acked;
         drop_age = 0;
         transfer_wait = 0;
+        if (transfer_queued) queued_done++;
+        transfer_queued = 1'b0;
+        scramble_port();
         agent_state = AGENT_DROPPED;
+    endfunction
+
+    // Address and data are only held while the request is high, so scramble them otherwise
+    function automatic void scramble_port();
+        reg_addr = next_random(port_state);
+        reg_data = next_random(port_state);
+    endfunction
+
+    // Profiles of a stage that the write in flight or the next one may change
+    function automatic logic [7:0] profile_bit(input logic [19:0] addr, input int s);
+        if (addr[19:17] == s[2:0] && addr[16:8] == 9'h001) return 8'b1 << addr[7:5];
+        return '0;
+    endfunction
+
+    function automatic logic [7:0] profiles_in_write(input int s);
+        logic [7:0] m;
+        m = '0;
+        if (agent_state == AGENT_REQUEST) m |= profile_bit(transfer_addr, s);
+        if (raises_asked != raises_done) m |= profile_bit(command_addr, s);
+        if (queued.size() > 0) m |= profile_bit(queued[0][51:32], s);
+        return m;
     endfunction
 
     always @(negedge reg_clk) begin : agent
@@ -514,7 +570,7 @@ module adf_tb;
             AGENT_IDLE: begin
                 if (checking && rise && !ack_for_dropped) fail("reg_ack rose with no request");
                 gap++;
-                if (raises_asked != raises_done && ack === 1'b0 && gap > gap_needed) agent_raise();
+                if (!(ack === 1'b0 && gap > gap_needed && agent_raise_next())) scramble_port();
             end
             AGENT_REQUEST: begin
                 transfer_wait++;
@@ -522,6 +578,8 @@ module adf_tb;
                     reference.apply_transfer(transfer_addr, transfer_data);
                     transfer_acked = 1'b1;
                     transfers_done++;
+                    if (transfer_queued) queued_done++;
+                    transfer_queued = 1'b0;
                     if (transfer_wait > latency_worst_reg) latency_worst_reg = transfer_wait;
                     if (is_commit(transfer_addr) && idle_slots[transfer_addr[19:17]] == idle_at_raise) begin
                         $sformat(text, "commit to stage %0d index %0d acknowledged with no idle slot since the request",
@@ -532,6 +590,7 @@ module adf_tb;
                         mode[full_on_ack_stage] = MODE_FULL;
                     end
                     reg_req = 1'b0;
+                    scramble_port();
                     transfer_wait = 0;
                     agent_state = AGENT_RELEASE;
                 end else if (drops_asked != drops_done) begin
@@ -550,6 +609,7 @@ module adf_tb;
                     gap = 0;
                     gap_needed = 0;
                     agent_state = AGENT_IDLE;
+                    if (!agent_raise_next()) scramble_port();
                 end else if (transfer_wait > 12) begin
                     fail("reg_ack still high 12 reg_clk cycles after reg_req fell");
                     gap = 0;
@@ -563,11 +623,14 @@ module adf_tb;
                 if (early_raise_gap >= 0 && transfer_wait >= early_raise_gap && ack === 1'b0
                     && raises_asked != raises_done) begin
                     // The next request goes up inside the drop window, to meet a done still in flight
-                    agent_raise();
+                    void'(agent_raise_next());
                 end else if (transfer_wait >= DROP_WINDOW && ack === 1'b0) begin
                     gap = 0;
                     gap_needed = 0;
                     agent_state = AGENT_IDLE;
+                    scramble_port();
+                end else begin
+                    scramble_port();
                 end
             end
             default: ;
@@ -588,18 +651,28 @@ module adf_tb;
 
     task automatic reg_start(input logic [19:0] addr, input logic [31:0] data);
         @(posedge reg_clk);
-        while (agent_state != AGENT_IDLE || raise_waiting()) @(posedge reg_clk);
+        while (agent_state != AGENT_IDLE || raise_waiting() || queued.size() > 0) @(posedge reg_clk);
         reg_raise(addr, data);
     endtask
 
     task automatic reg_finish();
         @(posedge reg_clk);
-        while (raise_waiting() || agent_state != AGENT_IDLE) @(posedge reg_clk);
+        while (raise_waiting() || queued.size() > 0 || agent_state != AGENT_IDLE) @(posedge reg_clk);
+    endtask
+
+    function automatic void reg_queue(input logic [19:0] addr, input logic [31:0] data);
+        queued.push_back({addr, data});
+        queued_total++;
+    endfunction
+
+    // Wait for every queued write to be acknowledged
+    task automatic reg_drain();
+        while (queued_done != queued_total) @(posedge reg_clk);
     endtask
 
     task automatic reg_write(input logic [19:0] addr, input logic [31:0] data);
-        reg_start(addr, data);
-        reg_finish();
+        reg_queue(addr, data);
+        reg_drain();
     endtask
 
     task automatic reg_drop();
@@ -872,6 +945,9 @@ module adf_tb;
         drop_age = 0;
         dropped_acks = 0;
         early_raise_gap = -1;
+        queued_total = 0;
+        queued_done = 0;
+        transfer_queued = 1'b0;
         gap = 0;
         gap_needed = 0;
         latency_worst_reg = 0;
@@ -1325,6 +1401,7 @@ module adf_tb;
         rewrite_profile(4);
         read_list[4][2] = 35;
         clk_cycles(60);
+
         ack_limit = 80;
         set_all_modes(MODE_IDLE);
         clk_cycles(30);
@@ -1527,8 +1604,12 @@ module adf_tb;
         void'($value$plusargs("seed=%d", seed));
         traffic_state = 32'h9e3779b9 ^ seed;
         data_state = 32'h6a09e667 ^ (seed * 7919);
+        port_state = 32'h3c6ef372 ^ (seed * 104729);
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-        $display("run %s, FIELD_W %0d, clk period %0.3f ns", test_name, FIELD_W, period_ns);
+        $display("run %s, FIELD_W %0d, clk period %0.3f ns", test_name, FIELD_W, CLK_PERIOD_NS);
+        if (period_ns < CLK_PERIOD_NS * 0.999 || period_ns > CLK_PERIOD_NS * 1.001) begin
+            fail($sformatf("clk period %0.3f ns asked, this bench runs at %0.3f ns only", period_ns, CLK_PERIOD_NS));
+        end
         case (test_name)
             "workload": test_workload();
             "registers": test_registers();
