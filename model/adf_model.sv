@@ -110,18 +110,21 @@ module adf_model #(
         return k;
     endfunction
 
-    // Mark what a transfer may change as unknown
+    // Mark what a transfer may change as unknown, unless it writes what the target already holds
     function automatic void forget_target(input logic [19:0] addr, input logic [31:0] data);
         int s;
+        int n;
         logic [16:0] word;
         s = addr[19:17];
         word = addr[16:0];
         if (word < 17'h8) begin
-            staging_known[s][word[2:0]] = 1'b0;
+            if (staging[s][word[2:0] * 32 +: 32] !== data) staging_known[s][word[2:0]] = 1'b0;
         end else if (word == 17'h10) begin
-            ram_known[s * 512 + data[8:0]] = '0;
+            n = s * 512 + data[8:0];
+            if (ram_known[n] != 8'hff || staging_known[s] != 8'hff || ram[n] !== staging[s]) ram_known[n] = '0;
         end else if (word >= 17'h100 && word < 17'h200 && word[4:0] < NF) begin
-            prof_defined[s * 8 * NF + word[7:5] * NF + word[4:0]] = 1'b0;
+            n = s * 8 * NF + word[7:5] * NF + word[4:0];
+            if (prof_sel[n] !== data[5:0] || prof_en[n] !== data[8]) prof_defined[n] = 1'b0;
         end
     endfunction
 

@@ -1304,6 +1304,7 @@ module adf_tb;
     task automatic test_reset_core();
         logic [255:0] entry [0:7];
         logic [255:0] changed;
+        logic [31:0]  word;
         start_up();
         for (int s = 0; s < 8; s++) begin
             entry[s] = random_entry();
@@ -1402,6 +1403,30 @@ module adf_tb;
         read_list[4][2] = 35;
         clk_cycles(60);
 
+        // The partition still holds a dropped request for two reg_clk cycles, so a core leaving reset
+        // then can start it. Each write puts back the value its word holds, so the word is known either way.
+        set_all_modes(MODE_RANDOM);
+        for (int s = 0; s < 8; s++) begin
+            note($sformatf("stage %0d: staging write held through rst_n, dropped %0d clk cycles before the reset ends",
+                           s, 2 + s % 3));
+            word = data_random();
+            reg_write(stage_addr(s, 4), word);
+            @(posedge clk);
+            rst_n <= 1'b0;
+            reg_start(stage_addr(s, 4), word);
+            reg_cycles(6);
+            reg_drop();
+            clk_cycles(2 + s % 3);
+            rst_n <= 1'b1;
+            wait_ready();
+            commit(s, 48);
+        end
+        for (int s = 0; s < 8; s++) begin
+            rewrite_profile(s);
+            read_list[s][read_count[s]] = 48;
+            read_count[s]++;
+        end
+        clk_cycles(200);
         ack_limit = 80;
         set_all_modes(MODE_IDLE);
         clk_cycles(30);
