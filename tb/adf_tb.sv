@@ -202,6 +202,7 @@ module adf_tb;
     initial begin
         watchdog_ns = 60000.0;
         #1;
+        if (test_name == "select_codes") watchdog_ns = 200000.0;
         repeat (int'(watchdog_ns / 1000.0)) #1000;
         $display("ERROR watchdog: %s still running after %0.0f ns", test_name, watchdog_ns);
         $display("BENCH FAIL");
@@ -1050,47 +1051,99 @@ module adf_tb;
         clk_cycles(30);
     endtask
 
-    // Every select code, local, upstream and none, with and without enable
-    function automatic int select_code(input int s, input int j);
-        return ((s * 8 + j) * 37 + 11) % 64;
+    // Every entry of every profile table under traffic
+
+    // Give each field all 64 codes over the stages and profiles, and no two fields of a profile the same one
+    function automatic int table_code(input int s, input int p, input int f);
+        return (5 * f + 8 * p + s) % 64;
     endfunction
 
-    function automatic int select_field(input int s, input int j);
-        return j * (NF / 8) + s % (NF / 8);
-    endfunction
+    // Select terms and select register bits that the pattern leaves unexercised at their stage, found by
+    // the sign-off mutation run at 16 bits: stage, profile, field, code
+    localparam int EXTRA_FIELDS = 9;
+    localparam int EXTRA_FIELD [0:EXTRA_FIELDS-1][0:3] = '{
+        '{1, 0, 2, 49}, '{3, 0, 2, 59}, '{5, 0, 30, 55}, '{7, 0, 13, 49}, '{0, 0, 29, 52},
+        '{4, 0, 31, 53}, '{2, 0, 25, 40}, '{2, 3, 11, 0}, '{2, 6, 9, 2}
+    };
 
     task automatic test_select_codes();
-        logic [255:0] entry;
-        int covered [0:63];
-        int count;
+        logic [255:0] entry [0:7];
+        int seen_on [0:63];
+        int seen_off [0:63];
+        int count_on;
+        int count_off;
+        int code;
         start_up();
         for (int s = 0; s < 8; s++) begin
-            entry = random_entry();
-            load_entry(s, 9, entry);
-            entry[1 * 32 +: 32] = data_random();
-            entry[6 * 32 +: 32] = data_random();
-            load_entry(s, 400, entry);
-            for (int j = 0; j < 8; j++) load_profile_field(s, 1, select_field(s, j), select_code(s, j), 1'b1);
-            for (int j = 0; j < 4; j++) load_profile_field(s, 2, select_field(s, j), select_code(s, j + 4), 1'b0);
+            entry[s] = random_entry();
             read_count[s] = 2;
             read_list[s][0] = 9;
             read_list[s][1] = 400;
-            profile_mask[s] = 6;
             valid_percent[s] = 75;
-            chain_percent[s] = 15;
-            note($sformatf("stage %0d: entries and select-code profiles written", s));
+            idle_percent[s] = 50;
+            chain_percent[s] = 20;
         end
-        for (int c = 0; c < 64; c++) covered[c] = 0;
-        for (int s = 0; s < 8; s++) begin
-            for (int j = 0; j < 8; j++) covered[select_code(s, j)]++;
-        end
-        count = 0;
-        for (int c = 0; c < 64; c++) count += covered[c] > 0;
-        note($sformatf("select codes in profile 1 over all stages: %0d of 64", count));
-        if (count != 64) fail("select-code profiles do not cover every code");
         chain_in_percent = 60;
         set_all_modes(MODE_RANDOM);
-        clk_cycles(1500);
+
+        // Queue the entries over the stages in turn
+        note("entries 9 and 400 of every stage, the second the complement of the first");
+        for (int w = 0; w < 8; w++) begin
+            for (int s = 0; s < 8; s++) reg_queue(stage_addr(s, w), entry[s][w * 32 +: 32]);
+        end
+        for (int s = 0; s < 8; s++) reg_queue(stage_addr(s, COMMIT_WORD), 9);
+        for (int w = 0; w < 8; w++) begin
+            for (int s = 0; s < 8; s++) reg_queue(stage_addr(s, w), ~entry[s][w * 32 +: 32]);
+        end
+        for (int s = 0; s < 8; s++) reg_queue(stage_addr(s, COMMIT_WORD), 400);
+        reg_drain();
+
+        // Write each profile field in turn over the stages, so the port's quiet window never stalls a write.
+        // Headers keep using every profile except the one a write may be changing, so a write that
+        // lands in another entry shows up.
+        note($sformatf("writing all 8 x %0d profile fields of every stage under traffic", NF));
+        for (int c = 0; c < 64; c++) begin
+            seen_on[c] = 0;
+            seen_off[c] = 0;
+        end
+        for (int j = 0; j < 8 * NF; j++) begin
+            for (int s = 0; s < 8; s++) begin
+                code = table_code(s, j / NF, j % NF);
+                reg_queue(stage_addr(s, PROFILE_BASE + 32 * (j / NF) + j % NF), profile_data(code, 1'b1));
+                seen_on[code]++;
+            end
+        end
+
+        // Disable fields only once they were seen enabled, so a write that never lands shows up
+        note("one field of every profile disabled again, over all 64 codes");
+        for (int p = 0; p < 8; p++) begin
+            for (int s = 0; s < 8; s++) begin
+                reg_queue(stage_addr(s, PROFILE_BASE + 32 * p + (4 * p + s) % NF), profile_data(8 * s + p, 1'b0));
+                seen_off[8 * s + p]++;
+            end
+        end
+        reg_drain();
+        note("profile tables written, headers on every profile of every stage");
+        clk_cycles(300);
+
+        if (NF == 32) begin
+            note($sformatf("%0d fields rewritten with codes the pattern does not give them", EXTRA_FIELDS));
+            for (int i = 0; i < EXTRA_FIELDS; i++) begin
+                reg_queue(stage_addr(EXTRA_FIELD[i][0], PROFILE_BASE + 32 * EXTRA_FIELD[i][1] + EXTRA_FIELD[i][2]),
+                          profile_data(EXTRA_FIELD[i][3], 1'b1));
+            end
+            reg_drain();
+            clk_cycles(300);
+        end
+
+        count_on = 0;
+        count_off = 0;
+        for (int c = 0; c < 64; c++) begin
+            count_on += seen_on[c] > 0;
+            count_off += seen_off[c] > 0;
+        end
+        note($sformatf("select codes written: %0d of 64 enabled, %0d of 64 disabled", count_on, count_off));
+        if (count_on != 64 || count_off != 64) fail("the profile tables do not hold every select code with and without enable");
         set_all_modes(MODE_IDLE);
         clk_cycles(30);
     endtask
