@@ -541,12 +541,14 @@ module adf_tb;
     always @(negedge reg_clk) begin : agent
         logic ack;
         bit rise;
+        bit reg_reset_in_flight;
         string text;
         reg_cycle++;
         ack = reg_ack;
         rise = (ack === 1'b1) && (ack_before !== 1'b1);
         core_reset_cycles = (rst_n === 1'b0) ? core_reset_cycles + 1 : 0;
         reg_reset_cycles = (reg_rst_n === 1'b0) ? reg_reset_cycles + 1 : 0;
+        reg_reset_in_flight = (reg_reset_cycles > 0) && (reg_reset_cycles <= RESET_WINDOW);
         if (checking && rise && core_reset_cycles > RESET_WINDOW) fail("reg_ack rose while rst_n is asserted");
         if (checking && reg_reset_cycles > RESET_WINDOW && ack !== 1'b0) fail("reg_ack not low while reg_rst_n is asserted");
 
@@ -569,7 +571,9 @@ module adf_tb;
 
         case (agent_state)
             AGENT_IDLE: begin
-                if (checking && rise && !ack_for_dropped) fail("reg_ack rose with no request");
+                // Leave reg_ack unjudged while reg_rst_n is still on its way to the port registers,
+                // since they hold any value before the reset reaches them.
+                if (checking && rise && !ack_for_dropped && !reg_reset_in_flight) fail("reg_ack rose with no request");
                 gap++;
                 if (!(ack === 1'b0 && gap > gap_needed && agent_raise_next())) scramble_port();
             end
@@ -620,7 +624,7 @@ module adf_tb;
             end
             AGENT_DROPPED: begin
                 transfer_wait++;
-                if (checking && rise && !ack_for_dropped) fail("reg_ack rose for a dropped request");
+                if (checking && rise && !ack_for_dropped && !reg_reset_in_flight) fail("reg_ack rose for a dropped request");
                 if (early_raise_gap >= 0 && transfer_wait >= early_raise_gap && ack === 1'b0
                     && raises_asked != raises_done) begin
                     // The next request goes up inside the drop window, to meet a done still in flight
