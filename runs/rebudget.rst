@@ -1,6 +1,14 @@
 Partition port budgets from flat timing
 =======================================
 
+.. image:: rebudget-stage.png
+   :width: 240
+
+.. image:: rebudget-top.png
+   :width: 120
+
+The pictures show the routed partition and the routed top of this run.
+
 The partition budgets were set once from flat timing of the routed top, with
 its own scan chains, and the routed partition in all eight places, with
 extracted parasitics at both levels. The partition, the top, flat timing and

@@ -9,7 +9,7 @@ forwarded link, the register decode and the clock and reset distribution. Both
 levels are built on ASAP7 for 1.125 GHz and take one header per cycle with no
 backpressure. The field width of the crossbar is 16 bits.
 
-<img src="runs/stage-route-1.png" width="220" alt="Routed stage partition">
+<img src="runs/rebudget-stage.png" width="220" alt="Routed stage partition">
 
 The design is not signed off. The table gives each target with the figure
 measured so far and the run that produced it.
@@ -32,6 +32,40 @@ measured so far and the run that produced it.
 | static IR drop | 1.5% in each level | partition 0.54% | stage-signoff-1 |
 | partition cells | 24,000 planned | 27,278 after synthesis | sizing |
 | sign-off | SIGNOFF PASS at every level | partition FAIL (gatesim, mutants, record); top not yet run whole | stage-signoff-1 |
+
+## Status
+
+What is closed: the RTL of both levels and its testbench (ten runs, every run
+passing at 16, 32 and 64 bits), both levels placed, clock-tree built, routed
+and streamed on the designed floorplan, scan chains stitched and shifted at
+both levels, flat timing passing in every copy in both modes at SS and FF,
+and the one rebudget of the partition's port budgets.
+
+What is open, each item with its figure in `signoff/pending` or below:
+
+- The partition's whole sign-off failed gatesim, mutants and record
+  (runs/stage-signoff-1.rst). The bench has since been corrected for the
+  gate-level runs, and the mutants of the top now reach 30 of 30 and 20 of 20,
+  but no whole run has confirmed either at the partition.
+- The top's first whole sign-off fails lvs (the partition cell in the top's
+  stream differs from the partition's own stream) and ir (1.56% on VSS against
+  1.5%); see runs/top-signoff-1.rst.
+- After the rebudget the top's hold repair pads the partition inputs, so the
+  top uses up to 52 ps more outside the partition than the new budgets allow
+  (`scan_in` 456.6 ps against 405 ps). Flat timing still passes, on the
+  partition's own slack (runs/rebudget.rst).
+- The RTL is not yet frozen.
+
+Known weakness: nine of the mutants that the bench catches at the top (seven
+in the select decode and crossbar, two in select registers) are caught by
+profile writes chosen for the (stage, field, code) pairs of the current draw,
+listed as `EXTRA_FIELD` in the bench. The general pattern of the bench reaches
+one (field, code) pair in eight at each stage, so another draw or a change of
+the RTL's text will bring such survivors back. Covering every pair takes some
+16,000 register writes, which does not fit the bench's 40 s.
+
+Figures come from the runs named in the table, made on commits e25d338
+(rebudget) and af3b61d (partition sign-off); runs/runs.rst lists every run.
 
 ## Using the repository
 
