@@ -45,8 +45,12 @@ What is open, each item with its figure in `signoff/pending` or below:
 
 - The partition's whole sign-off failed gatesim, mutants and record
   (runs/stage-signoff-1.rst). The bench has since been corrected for the
-  gate-level runs, and the mutants of the top now reach 30 of 30 and 20 of 20,
-  but no whole run has confirmed either at the partition.
+  gate-level runs, which pass again when repeated by hand, and a mutants run
+  of the partition now catches 30 of 30 and 19 of 20 (the top: 30 of 30 and
+  20 of 20). No whole run has confirmed the gate-level runs yet. The one
+  survivor, bit 0 of the register port's quiet counter stuck at 0, shortens
+  the quiet window from four cycles to two; no bench run yet brings a done to
+  the port in the third or fourth cycle after a drop.
 - The top's first whole sign-off fails lvs (the partition cell in the top's
   stream differs from the partition's own stream) and ir (1.56% on VSS against
   1.5%); see runs/top-signoff-1.rst.
