@@ -628,71 +628,85 @@ every placement. One partition SDC holds for all eight copies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 18 44
+   :widths: 18 14 14 18 36
 
    * - Ports
      - Top budget
      - First partition budget
+     - Partition budget after the rebudget (min / max)
      - Reason
    * - ``addr_*``
      - input 355 ps
      - input 400 ps
+     - 15 / 405 ps
      - the top's port buffer and strip wire take 45 ps
    * - ``op_*``
      - output 400 ps
      - output 445 ps
+     - 15 / 425 ps
      - the same 45 ps
    * - ``op_ready``
      - output 400 ps
+     - none
      - none
      - top only, timed with the operand port
    * - ``chain_in_*``, ``chain_out_*``
      - 485 ps
      - none
+     - none
      - top only, because they connect to the far pipeline half
    * - ``fwd_in_*``
      - none
      - input 630 ps
+     - 10 / 610 ps
      - set by stage 0, fed from ``chain_in`` (485 ps) through a port buffer
        and up to about 190 um of wire
    * - ``fwd_out_*``
      - none
      - output 450 ps
+     - 5 / 335 ps
      - set by the longest half link, half a diagonal plus half the spine
    * - ``reg_req``, ``reg_addr``, ``reg_data``, ``reg_ack``
      - 2.0 ns on ``reg_clk``
      - 2.4 ns on ``reg_clk``
+     - 35 / 2,145 ps in, 10 / 2,035 ps out
      - the top's registered run of about 570 um down the spine, from the
        decode at the north end to row 1
    * - ``rst_n``
      - asynchronous
      - input 400 ps
+     - 115 / 335 ps
      - from the distribution register at the spine centre to the farthest
        row, about 247 um
    * - ``reg_rst_n``
      - asynchronous
      - input 2.4 ns on ``reg_clk``
+     - 35 / 2,145 ps
      - the same run as the register port
    * - ``scan_in``, ``scan_out`` in ``func``
      - 355 ps, 400 ps
      - 400 ps, 445 ps
+     - 15 / 405 ps, 15 / 420 ps
      - they sit among the address and operand pins and share their
        budgets, except the ``reg_clk`` chain, which takes the register
        port's budget
    * - every port in ``shift``
      - 4.0 ns
      - 4.5 ns
+     - 0 / 4.5 ns
      - the 10 ns shift clock leaves ample room
 
-Minimum delays are 0 on every port at both levels. ``scan_en`` has a constant
+The first budgets have minimum delays of 0 on every port at both levels.
+The top keeps them. ``scan_en`` has a constant
 value in each mode, so the input delay it is given (that of ``rst_n`` in the
 partition and of the address ports at the top) is never timed.
 
 The partition budgets are rebudgeted once, after the first flat run with
 extracted parasitics across both levels. For each port group the new budget is
 the largest delay outside the partition that the flat run shows over the
-eight placements, rounded up to 5 ps. For the address and operand groups that
-is the top's budget plus the top's largest share. A top budget is never
+eight placements at SS, rounded up to 5 ps, and its minimum delay the smallest
+at FF, rounded down to 5 ps. For the address and operand groups that is the
+top's budget plus the top's largest share. A top budget is never
 changed. Both budget sets are recorded in ``runs/`` with each instance's worst
 port-path slack.
 
