@@ -141,3 +141,13 @@ gives its commands, its failing paths or report lines and what followed.
      - \-
      - \-
      - rebudget
+   * - top, first whole sign-off
+     - top
+     - sign-off
+     - +51.2
+     - 0
+     - +6.3
+     - 0
+     - 59,167 (drc)
+     - 4,109
+     - top-signoff-1

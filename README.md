@@ -29,9 +29,9 @@ measured so far and the run that produced it.
 | SLVT share | at most 25% of cells | partition 0.1%, top 6.0% | `make vt-share` on the routed netlists |
 | partition outline | 1.3:1, 48% at the start | 125.28 x 162.0 um, 48.4% | stage-route-1 |
 | channels between rows | at most 10 um | 5.04 um | top-route-1 |
-| static IR drop | 1.5% in each level | partition 0.54% | stage-signoff-1 |
+| static IR drop | 1.5% in each level | partition 0.54%, top 1.564% on VSS | stage-signoff-1, top-signoff-1 |
 | partition cells | 24,000 planned | 27,278 after synthesis | sizing |
-| sign-off | SIGNOFF PASS at every level | partition FAIL (gatesim, mutants, record); top not yet run whole | stage-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL (gatesim, mutants, record); top FAIL (lvs, drc, ir, levels, record) | stage-signoff-1, top-signoff-1 |
 
 ## Status
 
@@ -51,9 +51,10 @@ What is open, each item with its figure in `signoff/pending` or below:
   survivor, bit 0 of the register port's quiet counter stuck at 0, shortens
   the quiet window from four cycles to two; no bench run yet brings a done to
   the port in the third or fourth cycle after a drop.
-- The top's first whole sign-off fails lvs (the partition cell in the top's
-  stream differs from the partition's own stream) and ir (1.56% on VSS against
-  1.5%); see runs/top-signoff-1.rst.
+- The top's first whole sign-off fails lvs and drc (the partition cell in the
+  top's stream differs from the partition's own stream, and drc finds M1
+  minimum-area, latch-up and M2 corner-spacing markers), ir (1.564% on VSS
+  against 1.5%), levels and record; see runs/top-signoff-1.rst.
 - After the rebudget the top's hold repair pads the partition inputs, so the
   top uses up to 52 ps more outside the partition than the new budgets allow
   (`scan_in` 456.6 ps against 405 ps). Flat timing still passes, on the
@@ -68,8 +69,9 @@ one (field, code) pair in eight at each stage, so another draw or a change of
 the RTL's text will bring such survivors back. Covering every pair takes some
 16,000 register writes, which does not fit the bench's 40 s.
 
-Figures come from the runs named in the table, made on commits e25d338
-(rebudget) and af3b61d (partition sign-off); runs/runs.rst lists every run.
+Figures come from the runs named in the table, made on commits af3b61d
+(partition sign-off) and e25d338 (rebudget and top sign-off); runs/runs.rst
+lists every run.
 
 ## Using the repository
 
