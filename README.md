@@ -75,7 +75,8 @@ lists every run.
 
 ## Using the repository
 
-You need the installed sign-off command `signoff`, the synthesis,
+You need the installed sign-off command `signoff`, which is the project's
+sign-off (only its SIGNOFF PASS counts as signed off), the synthesis,
 place-and-route, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator and the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
@@ -84,13 +85,14 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks of both levels (lock, design, bench, and
-mutants at the top), synthesis and placement of the partition with gates on
+It runs sign-off's function checks of both levels (lock, design, bench and
+mutants), synthesis and placement of the partition with gates on
 unmatched constraints, unconstrained endpoints, illegal macros and unconnected
 supplies, the floorplan and scan check, the equivalence of the placed netlist
 with the RTL, the early sign-off of both levels, the scan shift, threshold
 share and four-state checks, and the testbench at 16, 32 and 64 bits. It ends
-with a line that counts the steps passed and failed.
+with a line that counts the steps passed and failed, after about 25 minutes on
+this machine (15 cores) from a clean checkout.
 
 | target | what it builds |
 |---|---|
@@ -99,7 +101,10 @@ with a line that counts the steps passed and failed.
 | `make stage-final stage-views` | the routed partition, its stream and its abstract and timing views |
 | `make top-place` | the top from floorplan to detailed placement on the partition's views |
 | `make bench-widths` | every testbench run at 16, 32 and 64 bits |
-| `make fourstate`, `make scan-shift`, `make vt-share` | the project's own checks |
+| `make fourstate`, `make scan-shift`, `make scan-shift-top`, `make vt-share` | the project's own checks |
+| `make flat-timing`, `make top-clock-report` | flat timing across both levels and the two-level clock report |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/` |
+| `make signoff` | both levels rebuilt and signed off with `signoff`, then every own check |
 
 `build/` is the output folder. Make it a link to a cache folder if you want
 results kept between checkouts.
