@@ -13,7 +13,7 @@ SYN ?= build/syn
 FIELD_W ?=
 WIDTH_DEFINE = $(if $(FIELD_W),-define ADF_FIELD_W=$(FIELD_W))
 
-.PHONY: synth-stage synth-top eqcheck-stage lint ci
+.PHONY: synth-stage synth-top equiv-stage lint ci
 
 # Checks of every landing
 ci:
@@ -32,7 +32,7 @@ $(SYN)/adf_top/synth.v: $(RTL) constraints/adf_top.sdc $(SYNTH_SCRIPT)
 # Equivalence of the last stage netlist with the RTL
 EQ_NETLIST ?= $(SYN)/adf_stage/synth.v
 
-eqcheck-stage: $(SYN)/adf_stage/synth.v $(EQ_NETLIST)
+equiv-stage: $(SYN)/adf_stage/synth.v $(EQ_NETLIST)
 	$(EQUIV_STAGE) -netlist $(EQ_NETLIST) -stages $(SYN)/adf_stage/stages -work build/eq/adf_stage
 
 # Lint of both levels at every accepted field width

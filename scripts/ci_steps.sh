@@ -40,7 +40,7 @@ step stage-placement-gate make stage-place-checks
 step stage-placement-gate-cases make stage-place-checks-cases
 step stage-floorplan-check make stage-check
 step stage-floorplan-check-cases make stage-check-cases
-step stage-equivalence make eqcheck-stage EQ_NETLIST=build/stage/9_repair.v
+step stage-equivalence make equiv-stage EQ_NETLIST=build/stage/9_repair.v
 step stage-early signoff_step stage_early signoff/adf_stage.toml --early build/stage/9_repair.def
 step stage-scan-shift make scan-shift
 step stage-vt-share make vt-share

@@ -764,7 +764,7 @@ module adf_tb;
         for (int k = 0; k < 4; k++) load_profile_field(s, p, k, read_field(k), 1'b1);
     endtask
 
-    // Traffic helpers
+    // Traffic tasks
     task automatic clk_cycles(input int n);
         repeat (n) @(posedge clk);
     endtask
