@@ -62,12 +62,17 @@ start the top's reset synchronizer, the distribution register, the partition's
 port register and the top's acknowledge register hold random values for the
 first few ``reg_clk`` cycles, so a random ``reg_ack`` is expected there. The
 RTL runs start from zeros and never show it. The bench must judge ``reg_ack``
-only once the reset has had time to act.
+only once the reset has had time to act. The bench now leaves ``reg_ack``
+unjudged during the first five ``reg_clk`` cycles of ``reg_rst_n``, and
+``signoff run signoff/adf_stage.toml --only gatesim`` then passed all 20
+runs on the partition after the rebudget (891 s).
 
-**mutants.** The survivors sit in the per-field select decode (the chain-start
-term of an upstream source), the per-entry write decode of the profile table,
-one crossbar source bit and the quiet counter of the register port. The bench
-writes only some profile entries and reaches only some sources of each field.
+**mutants.** The survivors sat in the per-field select decode (the
+chain-start term of an upstream source), the per-entry write decode of the
+profile table, one crossbar source bit and the quiet counter of the register
+port. The bench then wrote only some profile entries and reached only some
+sources of each field. Once it wrote every profile entry of every stage,
+``--only mutants`` caught 30 of 30 and 19 of 20.
 
 **record.** No run has been recorded yet. A whole run is recorded with
 ``--record`` once the layout is frozen.

@@ -31,7 +31,7 @@ measured so far and the run that produced it.
 | channels between rows | at most 10 um | 5.04 um | top-route-1 |
 | static IR drop | 1.5% in each level | partition 0.54%, top 1.564% on VSS | stage-signoff-1, top-signoff-1 |
 | partition cells | 24,000 planned | 27,278 after synthesis | sizing |
-| sign-off | SIGNOFF PASS at every level | partition FAIL (gatesim, mutants, record); top FAIL (lvs, drc, ir, levels, record) | stage-signoff-1, top-signoff-1 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL in its whole run (gatesim, mutants, record; gatesim and mutants pass run alone since); top FAIL (lvs, drc, ir, levels, record) | stage-signoff-1, top-signoff-1 |
 
 ## Status
 
@@ -44,13 +44,12 @@ and the one rebudget of the partition's port budgets.
 What is open, each item with its figure in `signoff/pending` or below:
 
 - The partition's whole sign-off failed gatesim, mutants and record
-  (runs/stage-signoff-1.rst). The bench has since been corrected for the
-  gate-level runs, which pass again when repeated by hand, and a mutants run
-  of the partition now catches 30 of 30 and 19 of 20 (the top: 30 of 30 and
-  20 of 20). No whole run has confirmed the gate-level runs yet. The one
-  survivor, bit 0 of the register port's quiet counter stuck at 0, shortens
-  the quiet window from four cycles to two; no bench run yet brings a done to
-  the port in the third or fourth cycle after a drop.
+  (runs/stage-signoff-1.rst). After the bench was corrected, gatesim run alone
+  passes 20 of 20, and mutants run alone catch 30 of 30 and 19 of 20 (the top:
+  30 of 30 and 20 of 20); no whole run has been made since. The one survivor,
+  bit 0 of the register port's quiet counter stuck at 0, shortens the quiet
+  window from four cycles to two; no bench run yet brings a done to the port
+  in the third or fourth cycle after a drop.
 - The top's first whole sign-off fails lvs and drc (the partition cell in the
   top's stream differs from the partition's own stream, and drc finds M1
   minimum-area, latch-up and M2 corner-spacing markers), ir (1.564% on VSS
