@@ -42,9 +42,9 @@ clock slew                  27.5 ps       60 ps
 port skew                   20.8 ps       30 ps
 static IR drop              0.54%         1.5%
 power (workload)            38.6 mW       (none)
-cell area                   5,805 um2
-utilization                 58.5%
-die                         125.28 x 162.0 um
+cell area (um2)             5,805         (none)
+utilization                 58.5%         (none)
+die (um)                    125 x 162     1.3:1
 lines, branches covered     100%, 100%    90%
 mutants, all / control      70% / 80%     85% / 70%
 headers per cycle           1.0           at least 1.0

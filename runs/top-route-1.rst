@@ -151,13 +151,13 @@ Clock of both levels
 From ``make top-clock-report``, arrivals midway between early and late on the
 extracted parasitics of both levels:
 
-===================================  ========  ========  ======
-figure                               SS        FF        limit
-===================================  ========  ========  ======
-top ``clk`` port to any register     539.5 ps  344.4 ps  595 ps
-partition clock pin to its registers 219.4 ps  134.3 ps  350 ps
-skew over all registers, both levels 59.2 ps   40.9 ps   100 ps
-===================================  ========  ========  ======
+======================================  ========  ========  ======
+figure                                  SS        FF        limit
+======================================  ========  ========  ======
+top ``clk`` port to any register        539.5 ps  344.4 ps  595 ps
+partition clock pin to its registers    219.4 ps  134.3 ps  350 ps
+skew over all registers, both levels    59.2 ps   40.9 ps   100 ps
+======================================  ========  ========  ======
 
 Flat timing
 -----------
