@@ -382,6 +382,37 @@ that, 162.86 um, rounds to 75 × 2.16 = 162.0 um. The outline of 125.28 um by
 162.0 um holds 20,295 um², which puts the utilization at 48.4%. The floorplan
 script computes the outline from the synthesized netlist by the same rule.
 
+Partition outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 758e548. Synthesis of the frozen RTL gives
+4,199.3 um² of cells, and with the macros' 5,617.9 um² the area at 48% is
+(4,199.3 + 5,617.9) / 0.48 = 20,452.5 um². The rule above then gives a width
+of 290 × 0.432 = 125.28 um and a height of 75 × 2.16 = 162.0 um, the same
+outline as before the freeze, at 48.4% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - partition
+     - 125.28
+     - 162.0
+     - 20,295.4
+   * - top die
+     - 291.168
+     - 663.12
+     - 193,079.4
+
+The top die follows from the partition outline by the rules under *Top die*.
+Both areas are goals on ``die_area_um2`` in the sign-off configuration of
+each level, so a later layout that grows the outline fails sign-off. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 Macro pairs and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

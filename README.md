@@ -35,6 +35,15 @@ measured so far and the run that produced it.
 
 ## Status
 
+The RTL is frozen at commit 758e548, the last change to `rtl/`. The
+outline that 48% starting utilization gives at the freeze is 125.28 x 162.0 um
+(20,295.4 um²) for the partition and 291.168 x 663.12 um (193,079.4 um²) for
+the top die, derived in the specification (*Partition outline at RTL freeze*)
+and held as goals on `die_area_um2` in both sign-off configurations. Later RTL
+changes need a reason from a report, a review or a failing test. CI runs
+coverage from the freeze on.
+
+
 What is closed: the RTL of both levels and its testbench (ten runs, every run
 passing at 16, 32 and 64 bits), both levels placed, clock-tree built, routed
 and streamed on the designed floorplan, scan chains stitched and shifted at
@@ -58,7 +67,6 @@ What is open, each item with its figure in `signoff/pending` or below:
   top uses up to 52 ps more outside the partition than the new budgets allow
   (`scan_in` 456.6 ps against 405 ps). Flat timing still passes, on the
   partition's own slack (runs/rebudget.rst).
-- The RTL is not yet frozen.
 
 Known weakness: nine of the mutants that the bench catches at the top (seven
 in the select decode and crossbar, two in select registers) are caught by
