@@ -32,8 +32,8 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-step stage-function signoff_step stage_function signoff/adf_stage.toml --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants}"
-step top-function signoff_step top_function signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+step stage-function signoff_step stage_function signoff/adf_stage.toml --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+step top-function signoff_step top_function signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 step stage-synthesis make synth-stage
 step stage-placement make stage-place
 step stage-placement-gate make stage-place-checks
