@@ -80,17 +80,42 @@ for cell in stage.each_cell():
     if cell.name.startswith("VIA_"):
         cell.name = f"{partition}_{cell.name}"
 
-# put the partition layout into its cell, sharing the standard cells by name
+# Put the partition layout into its cell. Each instance is inserted by hand: a name-mapped tree copy creates
+# instances only of cells that the top does not hold yet, and so drops every standard cell, tap and fill cell
+# of the partition whose master the top also uses.
 if not layout.has_cell(partition):
     sys.exit(f"the top has no cell {partition}")
 target = layout.cell(partition)
 target.clear()
-mapping = db.CellMapping()
-added = mapping.from_names_full(target, stage_top)
 layers = db.LayerMapping()
 layers.create_full(layout, stage)
-target.copy_tree_shapes(stage_top, mapping, layers)
-print(f"merged {partition} from {stage_gds}: {len(added)} cells added, {target.child_instances()} child instances")
+masters = {}
+added = 0
+for instance in stage_top.each_inst():
+    source = instance.cell
+    if source.cell_index() not in masters:
+        if not source.is_leaf():
+            sys.exit(f"{partition} places {source.name}, which holds cells of its own")
+        if layout.has_cell(source.name):
+            masters[source.cell_index()] = layout.cell(source.name).cell_index()
+        else:
+            copy = layout.create_cell(source.name)
+            for index in stage.layer_indexes():
+                copy.shapes(layers.layer_mapping(index)).insert(source.shapes(index))
+            masters[source.cell_index()] = copy.cell_index()
+            added += 1
+    array = instance.cell_inst.dup()
+    array.cell_index = masters[source.cell_index()]
+    target.insert(array)
+shapes = 0
+for index in stage.layer_indexes():
+    target.shapes(layers.layer_mapping(index)).insert(stage_top.shapes(index))
+    shapes += stage_top.shapes(index).size()
+print(f"merged {partition} from {stage_gds}: {added} cells added, {target.child_instances()} child instances, "
+      f"{shapes} shapes of its own")
+if target.child_instances() != stage_top.child_instances():
+    sys.exit(f"{partition} holds {target.child_instances()} instances in the top and "
+             f"{stage_top.child_instances()} in its own stream")
 # check that every copy lands on its place in the DEF
 placements = {}
 with open(def_file) as file:
