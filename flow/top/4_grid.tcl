@@ -38,10 +38,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# join the partitions' M6 supply pins to the M7 straps
+# Over the partitions the M7 straps stand at half the pitch of the rest of the die, which halves the
+# length of M6 that carries a partition's current to the nearest strap. The spine keeps its wider pitch
+# for its vertical wires.
 define_pdn_grid -name partitions -macro -cells $stage_master -voltage_domains Core \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+strap partitions M7 $m7_partition_strap
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

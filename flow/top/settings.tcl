@@ -33,6 +33,7 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 1.0 pitch 21.6 offset 3.0}
+set m7_partition_strap {width 0.544 spacing 1.0 pitch 10.8 offset 3.0}
 set m8_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
 set m9_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
 set v6_cut_pitch 0.078
