@@ -137,14 +137,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# order bus bits bit-major like the partition pins
-proc bit_major {pattern} {
+# order bus bits bit-major like the partition pins: bit b of field f is data bit f * width + b
+proc bit_major {pattern width} {
   global block
   set keyed {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match $pattern $name] && [regexp {\[([0-9]+)\]$} $name -> bit]} {
-      lappend keyed [list [expr {($bit % 32) * 1000 + $bit / 32}] $name]
+      lappend keyed [list [expr {($bit % $width) * 1000 + $bit / $width}] $name]
     }
   }
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
@@ -168,7 +168,15 @@ proc bus_bits {pattern} {
 set margin [expr {round($pin_margin * $dbu)}]
 set spine_low [expr {[outline spine_x0] + $margin}]
 set spine_high [expr {[outline east_x] - $margin}]
-set data [bit_major chain_in_data*]
+# The field width is the data bits over the field valids.
+set field_count [llength [bus_bits chain_in_valid*]]
+set data_count [llength [bus_bits chain_in_data*]]
+if {$field_count == 0 || $data_count % $field_count != 0} {
+  error "chain_in has $data_count data bits for $field_count fields"
+}
+set field_width [expr {$data_count / $field_count}]
+puts "chain ports: $field_count fields of $field_width bits"
+set data [bit_major chain_in_data* $field_width]
 set half [expr {[llength $data] / 2}]
 set names [concat [lrange $data 0 $half-1] [bus_bits chain_in_valid*] [lrange $data $half end]]
 spread_ports $names $end_pin_layers south $spine_low $spine_high
@@ -178,7 +186,7 @@ set register {}
 foreach pattern $register_ports {
   set register [concat $register [bus_bits $pattern]]
 }
-set data [bit_major chain_out_data*]
+set data [bit_major chain_out_data* $field_width]
 set names [concat [lrange $data 0 $half-1] [bus_bits chain_out_valid*] $register [lrange $data $half end]]
 spread_ports $names $end_pin_layers north $spine_low $spine_high
 
