@@ -58,40 +58,32 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
-# The functional budgets were set once from flat timing of the routed top with the partition in all
-# eight places: -max is the largest delay outside any copy at SS, rounded up to 5 ps, and -min the smallest
-# at FF, rounded down to 5 ps.
+# The budgets were set once from flat timing of the routed top with the partition in all eight places:
+# -max is the largest delay outside any copy at SS, rounded up to 5 ps, and -min the smallest at FF,
+# rounded down to 5 ps. Shift mode runs the same paths outside the partition, so it takes the same -min
+# budgets, and its 10 ns clock leaves 4.5 ns of -max on every port.
+set addr_in_min 15
+set op_out_min 15
+set fwd_in_min 10
+set fwd_out_min 5
+set rst_in_min 115
+set reg_in_min 35
+set reg_out_min 10
+set scan_in_core_min 15
+set scan_out_core_min 15
 if {$mode eq "func"} {
     set addr_in 405
-    set addr_in_min 15
     set op_out 425
-    set op_out_min 15
     set fwd_in 610
-    set fwd_in_min 10
     set fwd_out 335
-    set fwd_out_min 5
     set rst_in 335
-    set rst_in_min 115
     set reg_in 2145
-    set reg_in_min 35
     set reg_out 2035
-    set reg_out_min 10
     set scan_in_core 405
-    set scan_in_core_min 15
     set scan_out_core 420
-    set scan_out_core_min 15
 } else {
-    set addr_in 4500
-    set op_out 4500
-    set fwd_in 4500
-    set fwd_out 4500
-    set rst_in 4500
-    set reg_in 4500
-    set reg_out 4500
-    set scan_in_core 4500
-    set scan_out_core 4500
     foreach budget {addr_in op_out fwd_in fwd_out rst_in reg_in reg_out scan_in_core scan_out_core} {
-        set ${budget}_min 0
+        set $budget 4500
     }
 }
 

@@ -46,15 +46,51 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.015, 0.420]
 
+# Shift mode takes the functional -min budgets, since it runs the same paths outside the partition.
 [[timing.port]]
-name = ["addr_*", "fwd_in_*", "reg_req", "reg_addr*", "reg_data*", "rst_n", "reg_rst_n", "scan_en", "scan_in*"]
+name = ["addr_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.015, 4.5]
 
 [[timing.port]]
-name = ["op_*", "fwd_out_*", "reg_ack", "scan_out*"]
+name = ["scan_en", "rst_n"]
 modes = ["shift"]
-output_ns = [0.0, 4.5]
+input_ns = [0.115, 4.5]
+
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+output_ns = [0.015, 4.5]
+
+[[timing.port]]
+name = ["fwd_in_*"]
+modes = ["shift"]
+input_ns = [0.010, 4.5]
+
+[[timing.port]]
+name = ["fwd_out_*"]
+modes = ["shift"]
+output_ns = [0.005, 4.5]
+
+[[timing.port]]
+name = ["reg_req", "reg_addr*", "reg_data*", "reg_rst_n"]
+modes = ["shift"]
+input_ns = [0.035, 4.5]
+
+[[timing.port]]
+name = ["reg_ack"]
+modes = ["shift"]
+output_ns = [0.010, 4.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.035, 4.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.015, 4.5]
 
 [[timing.port]]
 name = ["*"]
