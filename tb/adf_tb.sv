@@ -643,6 +643,71 @@ module adf_tb;
         ack_before = ack;
     end
 
+    // Quiet window at the top's register port
+    localparam QUIET_EDGES = 4;
+    // A request sampled at the top reaches the partition two edges later, the drop that clears a held
+    // transfer does too, and the partition's last reg_rst_n sample low comes two edges after the top's
+    // first high one. The first top edge whose request the partition can take is therefore one edge past
+    // the quiet window, counted from the top's drop or release edge. Each partition keeps its own window,
+    // so a drop only delays the next request to the same stage.
+    localparam QUIET_REACH = QUIET_EDGES + 1;
+
+    bit   quiet_watch;
+    int   port_edge;
+    int   request_edge;
+    int   request_stage;
+    int   clear_edge [0:7];
+    int   release_edge;
+    int   ack_latency_min;
+    int   quiet_after_drop;
+    int   quiet_after_reset;
+    logic port_req_before;
+    logic port_ack_before;
+    logic port_rst_before;
+
+    // Judge each acknowledge against the latency of an idle port, by top reg_clk edge
+    always @(posedge reg_clk) begin : port_watch
+        int from_edge;
+        int open_edge;
+        int ack_edge;
+        string cause;
+        string text;
+        port_edge++;
+        from_edge = clear_edge[request_stage] > release_edge ? clear_edge[request_stage] : release_edge;
+        open_edge = from_edge + QUIET_REACH;
+        cause = release_edge >= from_edge ? "reg_rst_n release" : $sformatf("drop at stage %0d", request_stage);
+
+        // reg_ack loaded high at the last edge, while that edge still sampled the request
+        if (quiet_watch && reg_ack === 1'b1 && port_ack_before !== 1'b1 && port_req_before === 1'b1) begin
+            ack_edge = port_edge - 1;
+            if (request_edge >= open_edge) begin
+                if (ack_edge - request_edge < ack_latency_min) ack_latency_min = ack_edge - request_edge;
+            end else begin
+                if (release_edge >= from_edge) quiet_after_reset++;
+                else quiet_after_drop++;
+                $sformat(text, "request sampled at edge %0d, %s at edge %0d, acknowledged at edge %0d",
+                         request_edge, cause, from_edge, ack_edge);
+                note(text);
+                if (ack_edge - open_edge < ack_latency_min) begin
+                    $sformat(text, "acknowledged at edge %0d, before edge %0d: quiet window after the %s at edge %0d plus %0d edges of an idle port",
+                             ack_edge, open_edge + ack_latency_min, cause, from_edge, ack_latency_min);
+                    fail(text);
+                end
+            end
+        end
+
+        // Record the edges that sample a raise, a drop and the end of reg_rst_n
+        if (reg_req === 1'b1 && port_req_before !== 1'b1) begin
+            request_edge = port_edge;
+            request_stage = reg_addr[19:17];
+        end
+        if (reg_req !== 1'b1 && port_req_before === 1'b1) clear_edge[request_stage] = port_edge;
+        if (reg_rst_n === 1'b1 && port_rst_before !== 1'b1) release_edge = port_edge;
+        port_req_before = reg_req;
+        port_ack_before = reg_ack;
+        port_rst_before = reg_rst_n;
+    end
+
     // Register port tasks
     function automatic bit raise_waiting();
         return raises_asked != raises_done;
@@ -960,6 +1025,17 @@ module adf_tb;
         core_reset_cycles = 0;
         reg_reset_cycles = 0;
         ack_before = 1'b0;
+        quiet_watch = 1'b0;
+        port_edge = 0;
+        request_edge = -1000;
+        request_stage = 0;
+        release_edge = -1000;
+        ack_latency_min = 1000;
+        quiet_after_drop = 0;
+        quiet_after_reset = 0;
+        port_req_before = 1'b0;
+        port_ack_before = 1'b0;
+        port_rst_before = 1'b0;
         reg_req = 1'b0;
         reg_addr = '0;
         reg_data = '0;
@@ -988,6 +1064,7 @@ module adf_tb;
             read_count[s] = 0;
             profile_mask[s] = 0;
             latency[s] = -1;
+            clear_edge[s] = -1000;
             for (int i = 0; i < 8; i++) history_valid[s][i] = 1'b0;
         end
     end
@@ -1679,6 +1756,62 @@ module adf_tb;
         clk_cycles(30);
     endtask
 
+    // Requests raised inside the quiet window wait until it ends
+    task automatic test_quiet_window();
+        localparam BACK_TO_BACK = 3;
+        start_up();
+        quiet_watch = 1'b1;
+
+        // Measure an idle port
+        note("staging writes to an idle port, 8 reg_clk cycles apart");
+        for (int s = 0; s < 8; s++) begin
+            reg_write(stage_addr(s, s), data_random());
+            reg_cycles(8);
+        end
+        $display("FIGURE reg_ack_latency_idle_edges %0d", ack_latency_min);
+        if (ack_latency_min > 12 + 3) fail("no idle-port acknowledge within 15 reg_clk edges");
+
+        // Raise each request as soon as the last acknowledge falls
+        note($sformatf("%0d staging writes back to back to each stage in turn", BACK_TO_BACK));
+        for (int s = 0; s < 8; s++) begin
+            for (int w = 0; w < BACK_TO_BACK; w++) reg_queue(stage_addr(s, w), data_random());
+        end
+        reg_drain();
+        reg_cycles(8);
+
+        // Hold a waiting commit through reg_rst_n, then let it complete
+        note("commit held through an 8-cycle reg_rst_n pulse, idle slots from the reset on");
+        set_mode(0, MODE_FULL);
+        ack_limit = 1000;
+        reg_start(stage_addr(0, COMMIT_WORD), 50);
+        reg_expect_no_ack(10, "commit under full traffic");
+        fork
+            reg_reset_pulse(8);
+            begin
+                // Offer idle slots only once the reset has cleared the held request, so the commit cannot complete first
+                reg_cycles(7);
+                set_mode(0, MODE_IDLE);
+            end
+        join
+        reg_expect_ack(40, "commit held through reg_rst_n");
+        ack_limit = 80;
+        reg_cycles(8);
+
+        // Raise a write in the first reg_clk cycle after reg_rst_n
+        note("staging write raised in the first cycle after an 8-cycle reg_rst_n pulse");
+        reg_reset_pulse(8);
+        reg_raise(stage_addr(0, 3), data_random());
+        reg_finish();
+        reg_cycles(8);
+
+        quiet_watch = 1'b0;
+        note($sformatf("%0d requests waited out the window after a drop, %0d after reg_rst_n", quiet_after_drop,
+                       quiet_after_reset));
+        if (quiet_after_drop != 8 * (BACK_TO_BACK - 1)) fail("back-to-back writes did not all meet the window after a drop");
+        if (quiet_after_reset != 2) fail("the requests around reg_rst_n did not both meet the window");
+        clk_cycles(30);
+    endtask
+
     // Dispatch
     initial begin
         #0.001;
@@ -1703,6 +1836,7 @@ module adf_tb;
             "reset_reg": test_reset_reg();
             "late_done": test_late_done();
             "op_ready": test_op_ready();
+            "quiet_window": test_quiet_window();
             default: begin
                 fail({"unknown test ", test_name});
             end
