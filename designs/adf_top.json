@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=late_done",
-      "+test=op_ready"
+      "+test=op_ready",
+      "+test=quiet_window"
     ],
     "timescale": "1ns/1ps"
   },
