@@ -751,9 +751,12 @@ straps run over the macros to reach their M4 supply stripes. The partition's
 power pins are its M6 straps.
 
 The top has straps on M8 and M9 at a 10.8 um pitch, and its power pins are
-its M9 straps. M7 carries straps at a 21.6 um pitch, which join the
-partitions' M6 supply pins and the top's own M5 and M6 straps in the spine,
-strips and channels to M8. M7 keeps the rest of its tracks for signals.
+its M9 straps. Over each partition, M7 straps at a 10.8 um pitch join the
+partition's M6 supply pins to M8, so that no point of an M6 strap lies more
+than 5.4 um from an M7 strap. In the spine, strips and channels M7 straps at a
+21.6 um pitch join the top's own M5 and M6 straps to M8, and M7 keeps the rest
+of its tracks for the spine's vertical wires. With M7 at 21.6 um over the
+partitions as well, the top's first sign-off read a VSS drop of 1.564%.
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
 add, it is split as 1.5% in the partition and 1.5% at the top. Each macro is
