@@ -2,11 +2,10 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common/reports.tcl
 source [file dirname [info script]]/../scripts/stage_clock_report.tcl
 
-define_corners ss ff
-read_corner_liberty ss SS
-read_corner_liberty ff FF
+read_both_corners
 read_db $stage_dir/9_repair.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -145,19 +144,7 @@ check_placement -verbose
 
 # report both corners
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {ss ff} {
-  foreach delay {max min} {
-    puts "corner $corner $delay"
-    report_checks -scenes $corner -path_delay $delay -format slack_only
-  }
-}
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_corner_timing {max min}
 report_design_area
 puts "clock arrivals after repair"
 report_stage_clocks {ss ff}

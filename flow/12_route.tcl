@@ -2,12 +2,11 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common/reports.tcl
 source [file dirname [info script]]/../scripts/stage_clock_report.tcl
 set_thread_count $route_threads
 
-define_corners ss ff
-read_corner_liberty ss SS
-read_corner_liberty ff FF
+read_both_corners
 read_db $stage_dir/11_groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -34,18 +33,7 @@ repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
 detailed_route -check_only -output_drc $stage_dir/12_route_drc.rpt
 check_wiring
 extract_parasitics -for_timing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {ss ff} {
-  foreach delay {max min} {
-    puts "corner $corner $delay"
-    report_checks -scenes $corner -path_delay $delay -format slack_only
-  }
-}
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_corner_timing max
 report_design_area
 puts "clock arrivals on extracted wires"
 report_stage_clocks {ss ff}

@@ -37,3 +37,10 @@ proc read_corner_liberty {corner process} {
   }
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
 }
+
+# read both corners
+proc read_both_corners {} {
+  define_corners ss ff
+  read_corner_liberty ss SS
+  read_corner_liberty ff FF
+}

@@ -90,17 +90,18 @@ stage-place-checks-cases: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
 
 # Stage partition flow from the clock tree to the final layout
 STAGE_CLOCK_REPORT = scripts/stage_clock_report.tcl
-$(eval $(call stage_step,10_cts,$(STAGE_DIR)/9_repair.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
-$(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+STAGE_REPORTS = flow/common/reports.tcl $(STAGE_CLOCK_REPORT)
+$(eval $(call stage_step,10_cts,$(STAGE_DIR)/9_repair.odb $(STAGE_SDC) $(STAGE_REPORTS)))
+$(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_REPORTS)))
 
 .PHONY: stage-cts stage-groute
 stage-cts: $(STAGE_DIR)/10_cts.png
 stage-groute: $(STAGE_DIR)/11_groute.png
-$(eval $(call stage_step,12_route,$(STAGE_DIR)/11_groute.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+$(eval $(call stage_step,12_route,$(STAGE_DIR)/11_groute.odb $(STAGE_SDC) $(STAGE_REPORTS)))
 
 # fill, check and write the final layout, netlist and stream
 KLAYOUT ?= klayout
-$(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT) $(STAGE_COMMON)
+$(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
 	@echo "stage 13_final"
 	@$(STAGE_ENV) $(PNR) flow/13_final.tcl > $(STAGE_DIR)/13_final.log 2>&1 || (tail -30 $(STAGE_DIR)/13_final.log; false)
 

@@ -70,16 +70,17 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 
 # Top flow from the clock tree on
 TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
-$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_CLOCK_SCRIPTS)))
+TOP_REPORTS = flow/common/reports.tcl $(TOP_CLOCK_SCRIPTS)
+$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
 
 .PHONY: top-cts top-groute
 top-cts: $(TOP_DIR)/10_cts.png
-$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_REPORTS)))
 top-groute: $(TOP_DIR)/11_groute.png
-$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_REPORTS)))
 
 # fill, check and write the final layout, netlist and parasitics
-$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON)
+$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $(TOP_REPORTS) $(TOP_COMMON)
 	@echo "top 13_final"
 	@rm -f $@
 	@$(TOP_ENV) $(PNR) flow/top/13_final.tcl > $(TOP_DIR)/13_final.log 2>&1 && test -f $@ \

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../../scripts/top_port_slack.tcl
 source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
 
@@ -178,19 +179,7 @@ check_placement -verbose
 
 # report both corners
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {ss ff} {
-  foreach delay {max min} {
-    puts "corner $corner $delay"
-    report_checks -scenes $corner -path_delay $delay -format slack_only
-  }
-}
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_corner_timing {max min}
 report_partition_port_slack
 report_design_area
 puts "clock arrivals after repair"

@@ -125,7 +125,7 @@ results kept between checkouts.
 | `model/`, `tb/` | the reference model and the top-level testbench |
 | `sim/` | simulation models of the macro and the clock-gate cell |
 | `constraints/` | the SDC of each level, both modes |
-| `flow/` | the partition's flow stages and `flow/top/` the top's |
+| `flow/` | the partition's flow stages, `flow/top/` the top's and `flow/common/` the procedures that both share |
 | `scripts/`, `tests/` | the project's own checks and their failing cases |
 | `signoff/`, `designs/` | sign-off configurations, limits and pending items |
 | `runs/` | the run table and a record of each run that decided something |
