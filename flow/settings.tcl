@@ -51,6 +51,7 @@ set tap_distance 25
 set chain_max_length 250
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_pattern {sync[./]first_stage}
+set scan_band 5.0
 
 # placement
 # At 48% of the outline the cells fill about 28% of the free rows. A target of 0.55 keeps the

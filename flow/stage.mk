@@ -26,9 +26,9 @@ $(eval $(call stage_step,2_macros,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call stage_step,3_pins,$(STAGE_DIR)/2_macros.odb))
 $(eval $(call stage_step,4_grid,$(STAGE_DIR)/3_pins.odb))
 $(eval $(call stage_step,5_taps,$(STAGE_DIR)/4_grid.odb))
-$(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb))
+$(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb flow/common/scan.tcl))
 $(eval $(call stage_step,7_place,$(STAGE_DIR)/6_scan_swap.odb $(STAGE_SDC)))
-$(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb))
+$(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb flow/common/scan.tcl))
 $(eval $(call stage_step,9_repair,$(STAGE_DIR)/8_scan_stitch.odb $(STAGE_SDC)))
 
 .PHONY: stage-floorplan stage-place stage-check stage-check-cases

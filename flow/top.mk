@@ -35,10 +35,10 @@ $(eval $(call top_step,2_partitions,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
 $(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
 $(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
-$(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/top/scan.tcl))
+$(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/common/scan.tcl))
 $(eval $(call top_step,7_stations,$(TOP_DIR)/6_scan_swap.odb $(TOP_SDC)))
 $(eval $(call top_step,8_place,$(TOP_DIR)/7_stations.odb $(TOP_SDC) scripts/top_port_slack.tcl))
-$(eval $(call top_step,9_scan_stitch,$(TOP_DIR)/8_place.odb $(TOP_SDC) $(TOP_STAGE_CHAINS) flow/top/scan.tcl scripts/top_port_slack.tcl))
+$(eval $(call top_step,9_scan_stitch,$(TOP_DIR)/8_place.odb $(TOP_SDC) $(TOP_STAGE_CHAINS) flow/common/scan.tcl scripts/top_port_slack.tcl))
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/9_scan_stitch.odb
 
 .PHONY: top-floorplan top-place

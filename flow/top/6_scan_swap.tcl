@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/../common/scan.tcl
 read_slow_liberty
 
 read_db $top_dir/5_taps.odb
@@ -14,13 +14,7 @@ global_connect
 puts "swapped $swapped flops, kept [llength $kept] synchronizer first stages out of the chains: $kept"
 
 # stop on a register that has no scan twin
-set left [registers_without_scan $block $kept]
-foreach item $left {
-  puts "no scan twin: $item"
-}
-if {[llength $left]} {
-  error "[llength $left] registers have no scan twin"
-}
+require_scan_twins $block $kept
 
 write_db $top_dir/6_scan_swap.odb
 write_def $top_dir/6_scan_swap.def

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../../scripts/top_port_slack.tcl
 read_slow_liberty
 
@@ -17,10 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # find the top's own chain ports, which follow the eight partitions' groups
-set chain_ports 0
-while {[$block findBTerm "scan_in\[$chain_ports\]"] ne "NULL"} {
-  incr chain_ports
-}
+set chain_ports [scan_port_count $block]
 set partition_chains 0
 foreach mterm [[$db findMaster $stage_master] getMTerms] {
   if {[string match {scan_in\[*} [$mterm getName]]} {
@@ -78,11 +75,7 @@ foreach group $groups {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set order [nearest_order $insts [port_location $scan_in]]
 
-  set port_net [$scan_in getNet]
-  if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $port_net
-  }
+  set port_net [port_net $block $scan_in]
   set in_buffer [odb::dbInst_create $block $in_master "scan_in_${chain}_port_buffer"]
   set in_net [odb::dbNet_create $block "scan_in_${chain}_port"]
   [$in_buffer findITerm A] connect $port_net
@@ -90,16 +83,8 @@ foreach group $groups {
   place_port_buffer $in_buffer $scan_in
   set last_net [wire_chain $order $in_net]
 
-  # drop the tie on scan_out and drive it from the last flop
-  set out_net [$scan_out getNet]
-  foreach iterm [$out_net getITerms] {
-    set driver [$iterm getInst]
-    $iterm disconnect
-    drop_unloaded $driver
-  }
-  set out_buffer [odb::dbInst_create $block $out_master "scan_out_${chain}_port_buffer"]
-  [$out_buffer findITerm A] connect $last_net
-  [$out_buffer findITerm Y] connect $out_net
+  # drive scan_out from the last flop through a port buffer
+  set out_buffer [drive_port $block $out_master "scan_out_${chain}_port_buffer" $last_net $scan_out]
   place_port_buffer $out_buffer $scan_out
 
   lassign [centre [lindex $order 0]] first_x first_y

@@ -34,18 +34,21 @@ proc swap_scan_flops {block scan_enable swap_map first_stage_pattern} {
   return [list $swapped $kept]
 }
 
-# list the registers that are neither scan flops, clock gates, blocks nor kept
-proc registers_without_scan {block kept} {
-  set left {}
+# stop on a register that is neither a scan flop, a clock gate, a block nor kept
+proc require_scan_twins {block kept} {
+  set left 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[$master isSequential] && ![string match ICG* $master_name] && ![string match SDFH* $master_name]
         && [$inst getName] ni $kept && [$master getType] ne "BLOCK"} {
-      lappend left "[$inst getName] ($master_name)"
+      puts "no scan twin: [$inst getName] ($master_name)"
+      incr left
     }
   }
-  return $left
+  if {$left} {
+    error "$left registers have no scan twin"
+  }
 }
 
 # trace a clock pin back through gates and buffers to its port
@@ -201,6 +204,25 @@ proc drop_unloaded {inst} {
   }
 }
 
+# count the scan_in ports of a block
+proc scan_port_count {block} {
+  set count 0
+  while {[$block findBTerm "scan_in\[$count\]"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# return the net of a port, giving the port a net of its own name if it has none
+proc port_net {block bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
 # wire a chain in order: the scan input net to the first SI, each QN to the next SI
 # Returns the net of the last QN.
 proc wire_chain {order in_net} {
@@ -212,6 +234,20 @@ proc wire_chain {order in_net} {
     set previous [[$inst findITerm QN] getNet]
   }
   return $previous
+}
+
+# drive an output port from a net through a new buffer, removing the tie that drove the port
+proc drive_port {block master name net bterm} {
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    drop_unloaded $driver
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  return $buffer
 }
 
 # write one chain of the chain file: its ports, clock and length, then its flops from scan_in to scan_out
