@@ -105,7 +105,7 @@ $(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC)
 	@echo "stage 13_final"
 	@$(STAGE_ENV) $(PNR) flow/13_final.tcl > $(STAGE_DIR)/13_final.log 2>&1 || (tail -30 $(STAGE_DIR)/13_final.log; false)
 
-$(STAGE_DIR)/final.gds: flow/14_gds.py $(STAGE_DIR)/final.odb
+$(STAGE_DIR)/final.gds: flow/14_gds.py flow/common/stream.py $(STAGE_DIR)/final.odb
 	@echo "stage 14_gds"
 	@$(STAGE_ENV) $(KLAYOUT) -zz -r flow/14_gds.py > $(STAGE_DIR)/14_gds.log 2>&1 || (tail -10 $(STAGE_DIR)/14_gds.log; false)
 

@@ -88,7 +88,7 @@ $(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $
 
 # stream the top with the partition's layout
 KLAYOUT ?= klayout
-$(TOP_DIR)/final.gds: flow/top/14_gds.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
+$(TOP_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
 	@echo "top 14_gds"
 	@rm -f $@
 	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py > $(TOP_DIR)/14_gds.log 2>&1 && test -f $@ \

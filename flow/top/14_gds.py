@@ -5,6 +5,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import stream
+
 platform = os.environ["PLATFORM_DIR"]
 top_dir = os.environ.get("TOP_DIR", "build/top")
 # The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
@@ -12,56 +15,12 @@ stage_lef = os.path.abspath(os.environ["STAGE_LEF"])
 stage_gds = os.path.abspath(os.environ["STAGE_GDS"])
 def_file = os.path.join(top_dir, "final.def")
 gds_file = os.path.join(top_dir, "final.gds")
-lef_files = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef",
-)] + [stage_lef]
-cell_gds_files = [
-    "asap7sc7p5t_28_R_220121a.gds",
-    "asap7sc7p5t_28_L_220121a.gds",
-    "asap7sc7p5t_28_SL_220121a.gds",
-]
 partition = "adf_stage"
 
-# read the DEF with the platform's layer map
-technology = db.Technology()
-technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files
-options.lefdef_config.read_lef_with_def = False
-layout = db.Layout()
-layout.read(def_file, options)
-top = layout.top_cell()
-print(f"read {def_file}: top cell {top.name}, {layout.cells()} cells, grid {layout.dbu} um")
-
-# load the cell layouts
-libraries = []
-for name in cell_gds_files:
-    library = db.Layout()
-    library.read(os.path.join(platform, "gds", name))
-    if abs(library.dbu - layout.dbu) > 1e-9:
-        sys.exit(f"{name} has a grid of {library.dbu} um, the layout {layout.dbu} um")
-    libraries.append(library)
-
-# replace each standard cell's LEF view by its layout
-missing = []
-replaced = 0
-for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name == partition:
-        continue
-    source = None
-    for library in libraries:
-        if library.has_cell(cell.name):
-            source = library.cell(cell.name)
-            break
-    cell.clear()
-    if source is None:
-        missing.append(cell.name)
-        continue
-    cell.copy_tree(source)
-    replaced += 1
+# read the DEF and replace each standard cell's LEF view by its layout
+layout, top = stream.read_def(platform, def_file, stream.platform_lefs(platform) + [stage_lef])
+libraries = stream.read_cell_layouts(platform, layout)
+replaced, missing = stream.replace_cell_views(layout, top, libraries, keep=[partition])
 print(f"replaced {replaced} cells by their layouts")
 if missing:
     sys.exit(f"no layout for {' '.join(missing)}")
