@@ -26,9 +26,9 @@ $(eval $(call stage_step,2_macros,$(STAGE_DIR)/1_floorplan.odb))
 $(eval $(call stage_step,3_pins,$(STAGE_DIR)/2_macros.odb))
 $(eval $(call stage_step,4_grid,$(STAGE_DIR)/3_pins.odb))
 $(eval $(call stage_step,5_taps,$(STAGE_DIR)/4_grid.odb))
-$(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb))
+$(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb flow/common/scan.tcl))
 $(eval $(call stage_step,7_place,$(STAGE_DIR)/6_scan_swap.odb $(STAGE_SDC)))
-$(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb))
+$(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb flow/common/scan.tcl))
 $(eval $(call stage_step,9_repair,$(STAGE_DIR)/8_scan_stitch.odb $(STAGE_SDC)))
 
 .PHONY: stage-floorplan stage-place stage-check stage-check-cases
@@ -90,21 +90,22 @@ stage-place-checks-cases: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
 
 # Stage partition flow from the clock tree to the final layout
 STAGE_CLOCK_REPORT = scripts/stage_clock_report.tcl
-$(eval $(call stage_step,10_cts,$(STAGE_DIR)/9_repair.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
-$(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+STAGE_REPORTS = flow/common/reports.tcl $(STAGE_CLOCK_REPORT)
+$(eval $(call stage_step,10_cts,$(STAGE_DIR)/9_repair.odb $(STAGE_SDC) $(STAGE_REPORTS)))
+$(eval $(call stage_step,11_groute,$(STAGE_DIR)/10_cts.odb $(STAGE_SDC) $(STAGE_REPORTS)))
 
 .PHONY: stage-cts stage-groute
 stage-cts: $(STAGE_DIR)/10_cts.png
 stage-groute: $(STAGE_DIR)/11_groute.png
-$(eval $(call stage_step,12_route,$(STAGE_DIR)/11_groute.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT)))
+$(eval $(call stage_step,12_route,$(STAGE_DIR)/11_groute.odb $(STAGE_SDC) $(STAGE_REPORTS)))
 
 # fill, check and write the final layout, netlist and stream
 KLAYOUT ?= klayout
-$(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_CLOCK_REPORT) $(STAGE_COMMON)
+$(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
 	@echo "stage 13_final"
 	@$(STAGE_ENV) $(PNR) flow/13_final.tcl > $(STAGE_DIR)/13_final.log 2>&1 || (tail -30 $(STAGE_DIR)/13_final.log; false)
 
-$(STAGE_DIR)/final.gds: flow/14_gds.py $(STAGE_DIR)/final.odb
+$(STAGE_DIR)/final.gds: flow/14_gds.py flow/common/stream.py $(STAGE_DIR)/final.odb
 	@echo "stage 14_gds"
 	@$(STAGE_ENV) $(KLAYOUT) -zz -r flow/14_gds.py > $(STAGE_DIR)/14_gds.log 2>&1 || (tail -10 $(STAGE_DIR)/14_gds.log; false)
 

@@ -35,10 +35,10 @@ $(eval $(call top_step,2_partitions,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
 $(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
 $(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
-$(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/top/scan.tcl))
+$(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/common/scan.tcl))
 $(eval $(call top_step,7_stations,$(TOP_DIR)/6_scan_swap.odb $(TOP_SDC)))
 $(eval $(call top_step,8_place,$(TOP_DIR)/7_stations.odb $(TOP_SDC) scripts/top_port_slack.tcl))
-$(eval $(call top_step,9_scan_stitch,$(TOP_DIR)/8_place.odb $(TOP_SDC) $(TOP_STAGE_CHAINS) flow/top/scan.tcl scripts/top_port_slack.tcl))
+$(eval $(call top_step,9_scan_stitch,$(TOP_DIR)/8_place.odb $(TOP_SDC) $(TOP_STAGE_CHAINS) flow/common/scan.tcl scripts/top_port_slack.tcl))
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/9_scan_stitch.odb
 
 .PHONY: top-floorplan top-place
@@ -70,16 +70,17 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 
 # Top flow from the clock tree on
 TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
-$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_CLOCK_SCRIPTS)))
+TOP_REPORTS = flow/common/reports.tcl $(TOP_CLOCK_SCRIPTS)
+$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
 
 .PHONY: top-cts top-groute
 top-cts: $(TOP_DIR)/10_cts.png
-$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_REPORTS)))
 top-groute: $(TOP_DIR)/11_groute.png
-$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS)))
+$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_REPORTS)))
 
 # fill, check and write the final layout, netlist and parasitics
-$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON)
+$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $(TOP_REPORTS) $(TOP_COMMON)
 	@echo "top 13_final"
 	@rm -f $@
 	@$(TOP_ENV) $(PNR) flow/top/13_final.tcl > $(TOP_DIR)/13_final.log 2>&1 && test -f $@ \
@@ -87,7 +88,7 @@ $(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_route.odb $(TOP_SDC) $
 
 # stream the top with the partition's layout
 KLAYOUT ?= klayout
-$(TOP_DIR)/final.gds: flow/top/14_gds.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
+$(TOP_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
 	@echo "top 14_gds"
 	@rm -f $@
 	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py > $(TOP_DIR)/14_gds.log 2>&1 && test -f $@ \
