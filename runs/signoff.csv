@@ -1,0 +1,20 @@
+name,figure,value
+adf_stage,bench_cycles,21594
+adf_stage,bench_headers_per_cycle,1
+adf_stage,bench_operand_latency_cycles,3
+adf_stage,bench_reg_ack_latency_idle_edges,6
+adf_stage,bench_workload_from_ns,18114.6
+adf_stage,bench_workload_to_ns,19182.6
+adf_stage,cell_area_um2,5668.02
+adf_stage,core_area_um2,19679.5
+adf_stage,die_area_um2,20295.4
+adf_stage,excepted_endpoints,216
+adf_stage,exceptions,7
+adf_stage,hold_slack_ns,0.012159
+adf_stage,max_delays_ns,0.889
+adf_stage,period_ns,0.889
+adf_stage,power_mw,37.7407
+adf_stage,setup_slack_ns,0.045733
+adf_stage,synth_cells,27260
+adf_stage,timed_endpoints,26360
+adf_stage,wire_length_um,492605
