@@ -87,7 +87,7 @@ OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate 
 .PHONY: signoff signoff-stage signoff-top own-checks
 signoff: views
 	@failed=""; \
-	for target in signoff-stage signoff-top "own-checks VT_NETLIST=build/stage/final.v" "vt-share VT_NETLIST=build/top/final.v"; do \
+	for target in signoff-stage signoff-top "own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v" "vt-share VT_NETLIST=build/top/final.v"; do \
 		$(MAKE) -k $$target || failed="$$failed [$$target]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \

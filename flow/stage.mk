@@ -75,6 +75,10 @@ stage-place-checks: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
 		echo "place checks: mode $$mode passed"; \
 	done
 
+# the placed netlist comes from the gate's session
+$(STAGE_DIR)/9_repair.v: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl
+	@$(MAKE) --no-print-directory stage-place-checks
+
 # run the gate on bad constraints and require it to fail
 .PHONY: stage-place-checks-cases
 stage-place-checks-cases: $(STAGE_DIR)/9_repair.odb flow/place_checks.tcl

@@ -28,6 +28,8 @@ SCAN_NETLIST ?= build/stage/9_repair.v
 SCAN_CHAIN_FILE ?= build/stage/scan_chains.txt
 SCAN_TOP ?= adf_stage
 SCAN_MORE ?=
+# The bad inputs are edits of the placed netlist, whose scan inputs have no port buffers yet.
+SCAN_CASE_NETLIST ?= build/stage/9_repair.v
 SCAN_DIR ?= build/scan/$(SCAN_TOP)
 SCAN_CELL_DIR := build/scan/cells
 SCAN_CELL_SOURCE = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -44,14 +46,14 @@ $(SCAN_CELL_DIR)/models.done:
 	done
 	@touch $@
 
-scan-shift: $(SCAN_CELL_DIR)/models.done
+scan-shift: $(SCAN_CELL_DIR)/models.done $(SCAN_NETLIST)
 	@$(SCAN_RUN) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR) $(SCAN_MORE)
 
 # Require swapped scan inputs, an open scan input and a chain ending on a synchronizer first stage to fail
-scan-shift-cases: $(SCAN_CELL_DIR)/models.done
+scan-shift-cases: $(SCAN_CELL_DIR)/models.done $(SCAN_CASE_NETLIST)
 	@mkdir -p $(SCAN_DIR)/cases
-	@sed -f tests/cases/scan_in_swapped.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_in_swapped.v
-	@awk -f tests/cases/scan_chain_broken.awk $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_chain_broken.v
+	@sed -f tests/cases/scan_in_swapped.sed $(SCAN_CASE_NETLIST) > $(SCAN_DIR)/cases/scan_in_swapped.v
+	@awk -f tests/cases/scan_chain_broken.awk $(SCAN_CASE_NETLIST) > $(SCAN_DIR)/cases/scan_chain_broken.v
 	@for case in scan_in_swapped scan_chain_broken; do \
 		echo "case $$case: expecting chains to shift wrongly"; \
 		$(SCAN_RUN) $(SCAN_DIR)/cases/$$case.v $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR)/cases/$$case $(SCAN_MORE) \
@@ -61,7 +63,7 @@ scan-shift-cases: $(SCAN_CELL_DIR)/models.done
 			echo "case $$case: failed as it must"; \
 		else echo "case $$case: the check did not fail on a chain"; exit 1; fi; \
 	done
-	@awk -f tests/cases/scan_ends_on_first_stage.awk $(SCAN_NETLIST) $(SCAN_NETLIST) > $(SCAN_DIR)/cases/scan_ends_on_first_stage.v
+	@awk -f tests/cases/scan_ends_on_first_stage.awk $(SCAN_CASE_NETLIST) $(SCAN_CASE_NETLIST) > $(SCAN_DIR)/cases/scan_ends_on_first_stage.v
 	@echo "case scan_ends_on_first_stage: expecting a synchronizer first stage in a chain"
 	@$(SCAN_RUN) $(SCAN_DIR)/cases/scan_ends_on_first_stage.v $(SCAN_CHAIN_FILE) $(SCAN_TOP) \
 		$(SCAN_DIR)/cases/scan_ends_on_first_stage $(SCAN_MORE) > $(SCAN_DIR)/cases/scan_ends_on_first_stage.log 2>&1; \
