@@ -151,3 +151,43 @@ gives its commands, its failing paths or report lines and what followed.
      - 59,167 (drc)
      - 4,109
      - top-signoff-1
+   * - partition, passing whole sign-off
+     - partition
+     - sign-off
+     - +45.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,668
+     - stage-signoff-2
+   * - top, new stream and grid
+     - top
+     - routed, stream
+     - +26.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,102
+     - top-signoff-2
+   * - flat, new top
+     - both
+     - flat timing
+     - +22.4
+     - 0
+     - +1.6
+     - \-
+     - \-
+     - \-
+     - top-signoff-2
+   * - top, passing whole sign-off
+     - top
+     - sign-off
+     - +32.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 4,102
+     - top-signoff-2

@@ -9,29 +9,36 @@ forwarded link, the register decode and the clock and reset distribution. Both
 levels are built on ASAP7 for 1.125 GHz and take one header per cycle with no
 backpressure. The field width of the crossbar is 16 bits.
 
-<img src="runs/rebudget-stage.png" width="220" alt="Routed stage partition">
+<img src="runs/stage-signoff-2.png" width="220" alt="Routed stage partition">
+<img src="runs/top-signoff-2.png" width="100" alt="Routed top with its eight partitions">
 
-The design is not signed off. The table gives each target with the figure
-measured so far and the run that produced it.
+Both levels pass their whole sign-off with `signoff`: SIGNOFF PASS for
+`adf_stage` (28 checks) and for `adf_top` (29 checks), whose levels check
+reads the partition's passing run. The two runs were made one after the other
+on layouts rebuilt from the committed flow, not in one `make signoff` call,
+and the project's own checks passed on the same layouts. The table gives each
+target with its measured figure and the run that produced it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition +7.4 ps (sign-off); partition +37.3 ps and flat +32.4 ps after the rebudget | stage-signoff-1, rebudget |
-| hold at SS and FF | slack at least 0 | partition +6.2 ps (sign-off); flat +5.3 ps at FF | stage-signoff-1, rebudget |
-| insertion delay inside a partition | at most 350 ps | 223 ps at SS | rebudget (clock report) |
-| insertion delay from the top root | at most 595 ps | 542 ps at SS | rebudget (clock report) |
-| skew over both levels | at most 100 ps | 47.6 ps at SS | rebudget (clock report) |
+| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition +45.7 ps, top +32.9 ps (sign-off); flat +22.4 ps | stage-signoff-2, top-signoff-2 |
+| hold at SS and FF | slack at least 0 | partition +12.2 ps, top +0.6 ps (sign-off, FF); flat +1.6 ps at FF | stage-signoff-2, top-signoff-2 |
+| insertion delay inside a partition | at most 350 ps | 223.5 ps at SS | top-signoff-2 (clock report) |
+| insertion delay from the top root | at most 595 ps | 556.1 ps at SS | top-signoff-2 (clock report) |
+| skew over both levels | at most 100 ps | 57.6 ps at SS | top-signoff-2 (clock report) |
 | address port to operand port | at most 5 cycles | 3 cycles | testbench, every run |
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
-| port budgets of one partition SDC | flat timing passes in every copy | passes; the top exceeds the new partition budgets by up to 52 ps at partition inputs | rebudget |
+| port budgets of one partition SDC | flat timing passes in every copy | passes; the top exceeds the rebudgeted budgets by up to 49.7 ps (`-max`) and 3.7 ps (`-min`) on `scan_in` | top-signoff-2 |
 | scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | stage-route-1, top-scan-1 |
-| SLVT share | at most 25% of cells | partition 0.1%, top 6.0% | `make vt-share` on the routed netlists |
-| partition outline | 1.3:1, 48% at the start | 125.28 x 162.0 um, 48.4% | stage-route-1 |
+| SLVT share | at most 25% of cells | partition 0.1%, top 7.0% | `make vt-share` on the routed netlists |
+| partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; die area 20,295.4 um² | stage-signoff-2 |
+| top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | top-signoff-2 |
 | channels between rows | at most 10 um | 5.04 um | top-route-1 |
-| static IR drop | 1.5% in each level | partition 0.54%, top 1.564% on VSS | stage-signoff-1, top-signoff-1 |
-| partition cells | 24,000 planned | 27,278 after synthesis | sizing |
-| sign-off | SIGNOFF PASS at every level | partition FAIL in its whole run (gatesim, mutants, record; gatesim and mutants pass run alone since); top FAIL (lvs, drc, ir, levels, record) | stage-signoff-1, top-signoff-1 |
+| static IR drop | 1.5% in each level | partition 0.67%, top 1.237% | stage-signoff-2, top-signoff-2 |
+| lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 at each level | stage-signoff-2, top-signoff-2 |
+| partition cells | 24,000 planned | 27,260 after synthesis | stage-signoff-2 |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels | stage-signoff-2, top-signoff-2 |
 
 ## Status
 
@@ -44,29 +51,30 @@ changes need a reason from a report, a review or a failing test. CI runs
 coverage from the freeze on.
 
 
-What is closed: the RTL of both levels and its testbench (ten runs, every run
-passing at 16, 32 and 64 bits), both levels placed, clock-tree built, routed
-and streamed on the designed floorplan, scan chains stitched and shifted at
-both levels, flat timing passing in every copy in both modes at SS and FF,
-and the one rebudget of the partition's port budgets.
+What is closed: the RTL of both levels and its testbench (eleven runs, every
+run passing at 16, 32 and 64 bits), both levels routed to GDS on the designed
+floorplan with scan at both levels, the hand-off views, flat timing passing in
+every copy in both modes at SS and FF, the one rebudget of the partition's
+port budgets, and a passing whole sign-off at each level, recorded in
+runs/signoff.csv.
 
-What is open, each item with its figure in `signoff/pending` or below:
+What is open or thin:
 
-- The partition's whole sign-off failed gatesim, mutants and record
-  (runs/stage-signoff-1.rst). After the bench was corrected, gatesim run alone
-  passes 20 of 20, and mutants run alone catch 30 of 30 and 19 of 20 (the top:
-  30 of 30 and 20 of 20); no whole run has been made since. The one survivor,
-  bit 0 of the register port's quiet counter stuck at 0, shortens the quiet
-  window from four cycles to two; no bench run yet brings a done to the port
-  in the third or fourth cycle after a drop.
-- The top's first whole sign-off fails lvs and drc (the partition cell in the
-  top's stream differs from the partition's own stream, and drc finds M1
-  minimum-area, latch-up and M2 corner-spacing markers), ir (1.564% on VSS
-  against 1.5%), levels and record; see runs/top-signoff-1.rst.
 - After the rebudget the top's hold repair pads the partition inputs, so the
-  top uses up to 52 ps more outside the partition than the new budgets allow
-  (`scan_in` 456.6 ps against 405 ps). Flat timing still passes, on the
-  partition's own slack (runs/rebudget.rst).
+  top uses more delay outside the partition than the rebudgeted `-max`
+  budgets allow. On the signed-off layout `scan_in` of `u_stage7` takes
+  454.7 ps against 405 ps, and `scan_in` of `u_stage4` and `u_stage5` arrives
+  3.7 ps earlier than its 15 ps `-min` budget (`make flat-rebudget`,
+  runs/top-signoff-2.rst). Flat timing still passes, on the partition's own
+  slack. A partition that only just met its budgets would not.
+- Hold margins are thin: 0.6 ps at the top's sign-off (FF, `scan_in[133]`
+  into `u_stage5`) and 1.6 ps in flat timing at FF.
+- The flow repairs hold in the functional mode only. Shift-mode hold is
+  judged by sign-off, where it passes.
+- No single `make signoff` call has been run from a clean checkout. Its
+  parts were run separately: the flow of both levels, each level's whole
+  sign-off and the own checks (`make own-checks` and `vt-share` on the routed
+  netlists). The flow was shown to rebuild both levels byte-identical.
 
 Known weakness: nine of the mutants that the bench catches at the top (seven
 in the select decode and crossbar, two in select registers) are caught by
@@ -76,9 +84,9 @@ one (field, code) pair in eight at each stage, so another draw or a change of
 the RTL's text will bring such survivors back. Covering every pair takes some
 16,000 register writes, which does not fit the bench's 40 s.
 
-Figures come from the runs named in the table, made on commits af3b61d
-(partition sign-off) and e25d338 (rebudget and top sign-off); runs/runs.rst
-lists every run.
+Figures come from the runs named in the table. The partition's whole
+sign-off ran on commit bb3bca6 and the top's on commit 85a2b07, and
+runs/runs.rst lists every run.
 
 ## Using the repository
 
@@ -92,14 +100,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks of both levels (lock, design, bench and
-mutants), synthesis and placement of the partition with gates on
+It runs sign-off's function checks of both levels (lock, design, bench,
+mutants and coverage), synthesis and placement of the partition with gates on
 unmatched constraints, unconstrained endpoints, illegal macros and unconnected
 supplies, the floorplan and scan check, the equivalence of the placed netlist
 with the RTL, the early sign-off of both levels, the scan shift, threshold
 share and four-state checks, and the testbench at 16, 32 and 64 bits. It ends
-with a line that counts the steps passed and failed, after about 25 minutes on
-this machine (15 cores) from a clean checkout.
+with a line that counts the steps passed and failed, after about 34 minutes on
+this machine (15 cores) from a clean checkout, with a sign-off run going
+alongside.
 
 | target | what it builds |
 |---|---|
