@@ -162,7 +162,10 @@ register port and the resets had been worked out in detail.
      - testbench run ``+test=late_done``, which drops commits around the
        core's done and raises the next commit inside the drop window,
        checking that an acknowledge in the window is counted as the dropped
-       transfer's and that the next acknowledge follows its own write
+       transfer's and that the next acknowledge follows its own write, and
+       ``+test=quiet_window``, which checks that no request raised after a
+       same-stage drop or around a ``reg_rst_n`` pulse is acknowledged before
+       the four-edge quiet window and an idle port's latency have passed
    * - R2-2
      - A request is held high through a reset of either domain. The plan said
        an interrupted transfer is never acknowledged, which leaves a
