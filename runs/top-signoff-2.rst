@@ -119,6 +119,18 @@ Left open
       u_stage5       -28.1 scan_in     -3.7 scan_in
       u_stage6       -49.2 scan_in     -0.7 scan_in
       u_stage7       -49.7 scan_in     -0.3 scan_in
+
+  A trial of the tree step repaired hold with no margin first, then held
+  the nets at the partition inputs untouched while the usual 8 ps margin was
+  repaired elsewhere. It inserted 2,420 and then 78 hold buffers, against
+  2,443 in one pass, so the padding at the partition inputs is what the
+  partitions' fast views ask for, not the top's margin. The window itself is
+  too narrow: ``scan_in`` enters the top with 355 ps of input delay at SS,
+  and a hold buffer adds about 40 ps there (runs/rebudget.rst), so the
+  padding that the fast views need takes the path past the 405 ps ``-max``
+  budget. Only a
+  second rebudget of these groups, which was not made, can close it. The trial
+  was not kept and was not routed.
 - Paths through the macros rest on their typical-only view and are
   estimates. drc reads 402 of the die's 2,010 windows, as the command
   chooses. The partitions are timed by their Liberty views, not flat; flat
