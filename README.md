@@ -30,11 +30,11 @@ target with its measured figure and the run that produced it.
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
 | port budgets of one partition SDC | flat timing passes in every copy | passes; the top exceeds the rebudgeted budgets by up to 49.7 ps (`-max`) and 3.7 ps (`-min`) on `scan_in` | top-signoff-2 |
-| scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | stage-route-1, top-scan-1 |
+| scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | `make stage-check top-check` on the signed-off layouts |
 | SLVT share | at most 25% of cells | partition 0.1%, top 7.0% | `make vt-share` on the routed netlists |
 | partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; die area 20,295.4 um² | stage-signoff-2 |
 | top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | top-signoff-2 |
-| channels between rows | at most 10 um | 5.04 um | top-route-1 |
+| channels between rows | at most 10 um | 5.04 um | `make top-check` on the signed-off layout |
 | static IR drop | 1.5% in each level | partition 0.67%, top 1.237% | stage-signoff-2, top-signoff-2 |
 | lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 at each level | stage-signoff-2, top-signoff-2 |
 | partition cells | 24,000 planned | 27,260 after synthesis | stage-signoff-2 |
