@@ -30,7 +30,7 @@ target with its measured figure and the run that produced it.
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
 | port budgets of one partition SDC | flat timing passes in every copy | passes; the top exceeds the rebudgeted budgets by up to 49.7 ps (`-max`) and 3.7 ps (`-min`) on `scan_in` | top-signoff-2 |
-| scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | `make stage-check top-check` on the signed-off layouts |
+| scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | `make stage-check scan-shift-top` on the signed-off layouts |
 | SLVT share | at most 25% of cells | partition 0.1%, top 7.0% | `make vt-share` on the routed netlists |
 | partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; die area 20,295.4 um² | stage-signoff-2 |
 | top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | top-signoff-2 |
