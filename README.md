@@ -106,9 +106,8 @@ unmatched constraints, unconstrained endpoints, illegal macros and unconnected
 supplies, the floorplan and scan check, the equivalence of the placed netlist
 with the RTL, the early sign-off of both levels, the scan shift, threshold
 share and four-state checks, and the testbench at 16, 32 and 64 bits. It ends
-with a line that counts the steps passed and failed, after about 34 minutes on
-this machine (15 cores) from a clean checkout, with a sign-off run going
-alongside.
+with a line that counts the steps passed and failed, after about 25 minutes on
+this machine (15 cores) from a clean checkout.
 
 | target | what it builds |
 |---|---|
