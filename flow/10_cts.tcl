@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # build the register trees of clk and reg_clk
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree_within_skew $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # move each bank gate to the middle of its macro clock pins and reconnect them
 set gate_nets {}

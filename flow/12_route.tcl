@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+load_extraction_rules $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -21,18 +21,17 @@ detailed_route -output_drc $stage_dir/12_route_drc.rpt -bottom_routing_layer $ro
   -top_routing_layer $route_top_layer -verbose 1
 
 # time on extracted wires, then repair and reroute what changed
-extract_parasitics -for_timing
+extract_for_timing
 puts "timing on extracted wires before repair"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
-  -design_args [list -slew_margin $slew_margin] -route_args [list -output_drc $stage_dir/12_route_drc.rpt]
+repair_timing_after_route -hold_margin $hold_margin -slew_margin $slew_margin -output_drc $stage_dir/12_route_drc.rpt
 
 # report the routed layout at both corners
-detailed_route -check_only -output_drc $stage_dir/12_route_drc.rpt
-check_wiring
-extract_parasitics -for_timing
+check_routed_drc $stage_dir/12_route_drc.rpt
+check_wires
+extract_for_timing
 report_corner_timing max
 report_design_area
 puts "clock arrivals on extracted wires"

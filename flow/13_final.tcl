@@ -11,7 +11,7 @@ read_db $stage_dir/12_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+load_extraction_rules $platform_dir/rcx_patterns.rules
 
 # fill every gap in the rows
 filler_placement $fill_cells
@@ -19,7 +19,7 @@ global_connect
 check_placement -verbose
 
 # check the wiring and the rules once more
-check_wiring
+check_wires
 drt::check_drc -output_file $stage_dir/13_final_drc.rpt
 
 # write the layout before extraction, which drops the router's patches
@@ -28,7 +28,7 @@ write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 
 # report timing on extracted wires at both corners
-extract_parasitics -for_timing
+extract_for_timing
 report_corner_timing {max min}
 report_clock_skew
 report_design_area

@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 
 # repair slew, load and fanout, scan_en included although the mode holds it
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_held_ports
 global_connect
 
 # legalize

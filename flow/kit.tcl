@@ -1,5 +1,8 @@
 # ASAP7 libraries for the stage flow
 
+# define the router steps that OpenROAD lacks
+source [file dirname [info script]]/../tools/router.tcl
+
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set vt_tags {R L SL}

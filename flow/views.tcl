@@ -24,8 +24,8 @@ set ::ADF_MODE func
 set ::ADF_NO_DRIVERS 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+load_extraction_rules $platform_dir/rcx_patterns.rules
+extract_for_timing
 
 if {$view eq "abstract"} {
   # write the abstract, the netlist and the parasitics
@@ -38,6 +38,6 @@ if {$view eq "abstract"} {
   # write the timing view of this corner
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -corner $view -library_name adf_stage_$view -cell_name adf_stage $views_dir/adf_stage_$view.lib
+  write_timing_model -scene $view -library_name adf_stage_$view -cell_name adf_stage $views_dir/adf_stage_$view.lib
 }
 puts "wrote the $view view"

@@ -131,7 +131,7 @@ foreach inst $trunk_cells {
   set net [[$inst findITerm Y] getNet]
   set_dont_touch [$net getName]
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $trunk_layers [$net getName]
+  keep_net_on_layers $trunk_layers [$net getName]
 }
 set_dont_touch [$clk_net getName]
 foreach tap $taps {
@@ -141,14 +141,14 @@ foreach tap $taps {
 # build the trees behind the clock gates first
 # The tree builder balances a gate only against the delay that already stands behind it, so the gated
 # trees must exist before the trees below the taps are built.
-clock_tree_synthesis -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree_within_skew $cts_max_skew -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # build the trees below the taps and of reg_clk
 # Each tap's tree takes the partitions' clock pins with the clock latency inside that their timing view
 # gives, so the station flops are balanced to the partitions' registers.
 set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets [$reg_clk_net getName]] \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree_within_skew $cts_max_skew -clk_nets [concat $tap_nets [$reg_clk_net getName]] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # delay each partition clock pin by one buffer behind the balanced tree
 # The top's clock paths are twice as long as a partition's, so their on-chip variation takes about 20 ps

@@ -12,7 +12,7 @@ read_db $top_dir/12_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+load_extraction_rules $platform_dir/rcx_patterns.rules
 
 # fill every gap in the rows
 filler_placement $fill_cells
@@ -20,7 +20,7 @@ global_connect
 check_placement -verbose
 
 # check the wiring and the rules once more
-check_wiring
+check_wires
 drt::check_drc -output_file $top_dir/13_final_drc.rpt
 
 # write the layout before extraction, which drops the router's patches
@@ -33,7 +33,7 @@ extract_parasitics
 write_spef $top_dir/final.spef
 
 # report timing on extracted wires at both corners
-extract_parasitics -for_timing
+extract_for_timing
 report_corner_timing {max min}
 report_partition_port_slack
 report_design_area

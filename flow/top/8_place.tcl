@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 puts "held cells: [llength $held]"
 
 # place the rest around the held stations and port buffers
-global_placement -timing_driven -density $place_density -random_seed 1
+global_placement -timing_driven -density $place_density
 
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
