@@ -1431,6 +1431,9 @@ module adf_tb;
     // rst_n alone: mid-traffic, mid-transfer, and an access in the first reg_clk cycle after it
     task automatic rewrite_profile(input int s);
         profile_mask[s] = 1;
+        // A header driven just before the mask changed still reads profile 1 two edges later, so let it
+        // pass before the write can start.
+        clk_cycles(2);
         load_read_profile(s, 1);
         profile_mask[s] = 2;
     endtask
