@@ -67,7 +67,8 @@
       "+test=reset_reg",
       "+test=late_done",
       "+test=op_ready",
-      "+test=quiet_window"
+      "+test=quiet_window",
+      "+test=short_reset_probe"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,6 +27,8 @@ module adf_tb;
     localparam DROP_WINDOW = 4;
     // A done already in flight when a reset starts can still reach reg_ack
     localparam RESET_WINDOW = 5;
+    // Shortest reset pulse, in cycles of the reset's own clock
+    localparam RESET_MIN_CYCLES = 8;
 
     localparam COMMIT_WORD = 17'h10;
     localparam PROFILE_BASE = 17'h100;
@@ -428,6 +430,44 @@ module adf_tb;
         if (checking) check_outputs();
         collect();
         drive();
+    end
+
+    // Reset pulse lengths, held to the minimum outside the probe run
+    bit short_resets_allowed;
+    int core_low_edges;
+    int reg_low_edges;
+    int short_core_pulses;
+    int short_reg_pulses;
+
+    function automatic void short_pulse(input string port, input int edges, input string clock);
+        string text;
+        $sformat(text, "%s held low for %0d %s cycles, under the %0d-cycle minimum", port, edges, clock, RESET_MIN_CYCLES);
+        if (short_resets_allowed) note(text);
+        else fail(text);
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b0) begin
+            core_low_edges++;
+        end else begin
+            if (core_low_edges > 0 && core_low_edges < RESET_MIN_CYCLES) begin
+                short_core_pulses++;
+                short_pulse("rst_n", core_low_edges, "clk");
+            end
+            core_low_edges = 0;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (reg_rst_n === 1'b0) begin
+            reg_low_edges++;
+        end else begin
+            if (reg_low_edges > 0 && reg_low_edges < RESET_MIN_CYCLES) begin
+                short_reg_pulses++;
+                short_pulse("reg_rst_n", reg_low_edges, "reg_clk");
+            end
+            reg_low_edges = 0;
+        end
     end
 
     // Register agent: drives the four-phase handshake and judges every acknowledge
@@ -998,6 +1038,11 @@ module adf_tb;
         ready_tracking = 1'b0;
         ready_seen = 1'b0;
         ready_low = 1'b0;
+        short_resets_allowed = 1'b0;
+        core_low_edges = 0;
+        reg_low_edges = 0;
+        short_core_pulses = 0;
+        short_reg_pulses = 0;
         held_checks = 0;
         chain_out_falls = 0;
         previous_field_valid = '0;
@@ -1438,6 +1483,22 @@ module adf_tb;
         profile_mask[s] = 2;
     endtask
 
+    // Reset stage 4 a few cycles after its waiting commit got an idle slot, and read the entry after the retry
+    task automatic reset_after_idle_slot(input int cycles, input int delay, input int index, input int slot);
+        note($sformatf("rst_n for %0d clk cycles, %0d clk cycles after the commit's idle slot, request held", cycles, delay));
+        reg_start(stage_addr(4, COMMIT_WORD), index);
+        reg_expect_no_ack(8, "commit under full traffic");
+        single_idle_slot(4);
+        clk_cycles(delay);
+        core_reset_pulse(cycles);
+        set_mode(4, MODE_RANDOM);
+        reg_expect_ack(80, "commit held through rst_n after its idle slot");
+        set_mode(4, MODE_FULL);
+        rewrite_profile(4);
+        read_list[4][slot] = index;
+        clk_cycles(40);
+    endtask
+
     task automatic test_reset_core();
         logic [255:0] entry [0:7];
         logic [255:0] changed;
@@ -1499,20 +1560,7 @@ module adf_tb;
         read_count[4] = 3;
         clk_cycles(60);
 
-        for (int delay = 1; delay <= 7; delay += 3) begin
-            note($sformatf("short rst_n %0d clk cycles after the commit's idle slot, request held", delay));
-            reg_start(stage_addr(4, COMMIT_WORD), 23 + delay);
-            reg_expect_no_ack(8, "commit under full traffic");
-            single_idle_slot(4);
-            clk_cycles(delay);
-            core_reset_pulse(3);
-            set_mode(4, MODE_RANDOM);
-            reg_expect_ack(80, "commit held through a short rst_n");
-            set_mode(4, MODE_FULL);
-            rewrite_profile(4);
-            read_list[4][2] = 23 + delay;
-            clk_cycles(40);
-        end
+        for (int delay = 1; delay <= 7; delay += 3) reset_after_idle_slot(RESET_MIN_CYCLES, delay, 23 + delay, 2);
 
         note("rst_n while a commit waits, request dropped during the reset");
         reg_start(stage_addr(4, COMMIT_WORD), 35);
@@ -1575,6 +1623,19 @@ module adf_tb;
         reg_rst_n <= 1'b0;
         reg_cycles(cycles);
         reg_rst_n <= 1'b1;
+    endtask
+
+    // Reset the port two reg_clk cycles into a staging write to stage 6, then commit and read the entry
+    task automatic reg_reset_during_write(input int cycles, input int index);
+        note($sformatf("reg_rst_n for %0d reg_clk cycles during a staging write, request held", cycles));
+        reg_start(stage_addr(6, 2), data_random());
+        reg_cycles(2);
+        reg_reset_pulse(cycles);
+        reg_expect_ack(60, "staging write held through reg_rst_n");
+        commit(6, index);
+        read_list[6][1] = index;
+        read_count[6] = 2;
+        clk_cycles(100);
     endtask
 
     task automatic test_reset_reg();
@@ -1643,24 +1704,17 @@ module adf_tb;
         set_mode(5, MODE_FULL);
         reg_start(stage_addr(5, COMMIT_WORD), 44);
         reg_expect_no_ack(10, "commit under full traffic");
-        @(posedge reg_clk);
-        reg_rst_n <= 1'b0;
-        reg_cycles(2);
-        reg_drop();
-        reg_cycles(4);
-        reg_rst_n <= 1'b1;
+        fork
+            reg_reset_pulse(RESET_MIN_CYCLES);
+            begin
+                reg_cycles(3);
+                reg_drop();
+            end
+        join
         set_mode(5, MODE_RANDOM);
         reg_expect_no_ack(60, "dropped commit");
 
-        note("reg_rst_n during a staging write, request held");
-        reg_start(stage_addr(6, 2), data_random());
-        reg_cycles(2);
-        reg_reset_pulse(6);
-        reg_expect_ack(60, "staging write held through reg_rst_n");
-        commit(6, 45);
-        read_list[6][1] = 45;
-        read_count[6] = 2;
-        clk_cycles(100);
+        reg_reset_during_write(RESET_MIN_CYCLES, 45);
         ack_limit = 80;
         set_all_modes(MODE_IDLE);
         clk_cycles(30);
@@ -1740,7 +1794,7 @@ module adf_tb;
     task automatic test_op_ready();
         int lengths [0:5];
         start_up();
-        lengths = '{1, 2, 3, 4, 7, 16};
+        lengths = '{8, 9, 10, 11, 13, 16};
         for (int s = 0; s < 8; s++) chain_percent[s] = 10;
         chain_in_percent = 70;
         set_all_modes(MODE_FULL);
@@ -1751,12 +1805,67 @@ module adf_tb;
         end
         note("rst_n pulses closer together than the pipeline");
         for (int i = 0; i < 4; i++) begin
-            core_reset_pulse(2);
+            core_reset_pulse(RESET_MIN_CYCLES);
             clk_cycles(4 + i);
         end
         clk_cycles(40);
         set_all_modes(MODE_IDLE);
         clk_cycles(30);
+    endtask
+
+    // Resets shorter than the minimum, under the same checks as the other runs. The interface allows no such
+    // pulse, so a failure here shows a lost margin rather than a broken rule.
+    task automatic test_short_reset_probe();
+        int lengths [0:4];
+        logic [255:0] entry;
+        start_up();
+        short_resets_allowed = 1'b1;
+        for (int s = 4; s < 7; s += 2) begin
+            entry = random_entry();
+            load_entry(s, 20, entry);
+            load_read_profile(s, 1);
+            read_count[s] = 1;
+            read_list[s][0] = 20;
+            profile_mask[s] = 2;
+            valid_percent[s] = 70;
+        end
+
+        // First packet after each short rst_n
+        lengths = '{1, 2, 3, 4, 7};
+        for (int s = 0; s < 8; s++) chain_percent[s] = 10;
+        chain_in_percent = 70;
+        set_all_modes(MODE_FULL);
+        clk_cycles(40);
+        for (int i = 0; i < 5; i++) begin
+            note($sformatf("rst_n low for %0d clk cycles under full traffic", lengths[i]));
+            core_reset_checked(lengths[i]);
+        end
+        note("2-cycle rst_n pulses closer together than the pipeline");
+        for (int i = 0; i < 4; i++) begin
+            core_reset_pulse(2);
+            clk_cycles(4 + i);
+        end
+        clk_cycles(40);
+
+        // Commit retried after a short rst_n
+        ack_limit = 1000;
+        rewrite_profile(4);
+        read_list[4][1] = 20;
+        read_count[4] = 2;
+        for (int delay = 1; delay <= 7; delay += 3) reset_after_idle_slot(3, delay, 23 + delay, 1);
+
+        // Staging write retried after a short reg_rst_n
+        set_mode(6, MODE_RANDOM);
+        rewrite_profile(6);
+        reg_reset_during_write(1, 44);
+        reg_reset_during_write(3, 45);
+        reg_reset_during_write(6, 46);
+        ack_limit = 80;
+        set_all_modes(MODE_IDLE);
+        clk_cycles(30);
+
+        note($sformatf("%0d rst_n and %0d reg_rst_n pulses under the minimum", short_core_pulses, short_reg_pulses));
+        if (short_core_pulses == 0 || short_reg_pulses == 0) fail("the probe saw no short pulse on one of the resets");
     endtask
 
     // Requests raised inside the quiet window wait until it ends
@@ -1840,6 +1949,7 @@ module adf_tb;
             "late_done": test_late_done();
             "op_ready": test_op_ready();
             "quiet_window": test_quiet_window();
+            "short_reset_probe": test_short_reset_probe();
             default: begin
                 fail({"unknown test ", test_name});
             end
