@@ -43,8 +43,3 @@ reason = "held while the request is high; copied once the synchronized request i
 scheme = "synchroniser"
 from = ["u_reg_core.done"]
 reason = "write-done level back into reg_clk"
-
-# The outline that 48% starting utilization gives at RTL freeze (specification, Partition outline at RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 20295.4

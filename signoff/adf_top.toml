@@ -39,8 +39,3 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized once at the spine centre"
-
-# The die that the frozen partition outline gives (specification, Partition outline at RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 193079.4
