@@ -81,22 +81,18 @@ views: stage-views top-final
 
 # Every level from the sources to sign-off, then the project's own checks
 SIGNOFF_CORES ?= 6
+SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
 	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
 	flat-timing flat-timing-cases top-clock-report top-clock-report-cases bench-widths
 .PHONY: signoff signoff-stage signoff-top own-checks
-signoff: views
-	@failed=""; \
-	for target in signoff-stage signoff-top "own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v" "vt-share VT_NETLIST=build/top/final.v"; do \
-		$(MAKE) -k $$target || failed="$$failed [$$target]"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+signoff:
+	scripts/make_signoff.sh
 
 signoff-stage:
-	signoff run signoff/adf_stage.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/adf_stage.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Both levels from the sources to sign-off
+
+cd "$(dirname "$0")/.."
+logs=build/signoff_logs
+mkdir -p "$logs"
+failed=()
+start=$SECONDS
+
+# Run one make goal into its own log and report its outcome
+part() {
+    local name="$1"
+    shift
+    local begin=$SECONDS
+    if make -k "$@" > "$logs/$name.log" 2>&1; then
+        echo "signoff: $name passed in $(( (SECONDS - begin) / 60 )) min"
+    else
+        echo "signoff: $name FAILED after $(( (SECONDS - begin) / 60 )) min (see $logs/$name.log)"
+        return 1
+    fi
+}
+
+# Build the partition and its views
+part stage-build stage-final stage-views || failed+=(stage-build)
+
+# Sign off the partition while the top is built
+part stage-signoff signoff-stage SIGNOFF_ARGS=--record > "$logs/stage-signoff.status" &
+stage_job=$!
+part top-build views > "$logs/top-build.status" &
+top_job=$!
+wait $stage_job || failed+=(stage-signoff)
+wait $top_job || failed+=(top-build)
+cat "$logs/stage-signoff.status" "$logs/top-build.status"
+
+# Sign off the top while the own checks run
+part top-signoff signoff-top SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-signoff.status" &
+top_job=$!
+part own-checks own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v \
+    > "$logs/own-checks.status" &
+own_job=$!
+wait $own_job || failed+=(own-checks)
+part top-vt-share vt-share VT_NETLIST=build/top/final.v || failed+=(top-vt-share)
+wait $top_job || failed+=(top-signoff)
+cat "$logs/own-checks.status" "$logs/top-signoff.status"
+
+# Show the verdicts
+grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/top-signoff.log"
+echo "signoff: took $(( (SECONDS - start) / 60 )) min"
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "signoff: failed: ${failed[*]}"
+    exit 1
+fi
+echo "signoff: every level and check passed"
