@@ -7,19 +7,10 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.log
 
 # Share the machine
-# The steps run side by side within CI_CORES. A sign-off step is held to its -j, and every other
-# step is counted at the processor time it was seen to take, so a short burst above the total is possible.
+# A sign-off step is held to the cores given here by its -j, and every other step is counted at the
+# processor time it was seen to take. Steps start in the order listed, and a ready step that does not
+# fit holds back those below it, so the stage's early run is not kept waiting by shorter steps.
 ci_cores=${CI_CORES:-10}
-function_cores=${CI_FUNCTION_CORES:-4}
-early_cores=${CI_EARLY_CORES:-2}
-
-# Require a sign-off verdict line that is not a failure
-signoff_step() {
-    local log="$1"
-    shift
-    signoff run "$@" || return 1
-    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
-}
 
 # Add a step: name, cores, steps that must pass, steps that must only have ended, command
 names=()
@@ -33,14 +24,25 @@ add() {
     shown[$1]="${*:5}"
 }
 
-# List the steps, longest chains first
+# Add a sign-off run on the step's cores
+add_signoff() {
+    add "$1" "$2" "$3" "" signoff_step "$1" "${@:4}"
+    shown[$1]="signoff run ${*:4} -j $2"
+}
+
+# Require a sign-off verdict line that is not a failure
+signoff_step() {
+    local name="$1"
+    shift
+    signoff run "$@" -j "${cores[$name]}" || return 1
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log_dir/$name.log"
+}
+
+# List the steps
+# The top's function checks take longest, and the stage's early run has the longest chain.
 # The gate and its cases both write the placed netlist, so the cases run first and the gate writes it last.
-add stage-function "$function_cores" "" "" \
-    signoff_step "$log_dir/stage-function.log" signoff/adf_stage.toml \
-    --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j "$function_cores"
-add top-function "$function_cores" "" "" \
-    signoff_step "$log_dir/top-function.log" signoff/adf_top.toml \
-    --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j "$function_cores"
+add_signoff stage-function 3 "" signoff/adf_stage.toml --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+add_signoff top-function 4 "" signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add stage-synthesis 2 "" "" make synth-stage
 add stage-placement 2 stage-synthesis "" make stage-place
 add stage-placement-gate-cases 2 stage-placement "" make stage-place-checks-cases
@@ -48,15 +50,13 @@ add stage-placement-gate 2 stage-placement stage-placement-gate-cases make stage
 add stage-floorplan-check 1 stage-placement "" make stage-check
 add stage-floorplan-check-cases 1 stage-placement "" make stage-check-cases
 add stage-equivalence 3 stage-synthesis,stage-placement-gate "" make equiv-stage EQ_NETLIST=build/stage/9_repair.v
-add stage-early "$early_cores" stage-placement "" \
-    signoff_step "$log_dir/stage-early.log" signoff/adf_stage.toml --early build/stage/9_repair.def -j "$early_cores"
 add stage-scan-shift 2 stage-placement-gate "" make scan-shift
 add stage-vt-share 1 stage-placement-gate "" make vt-share
-add four-state 2 "" "" make fourstate
-add bench-widths 4 "" "" make bench-widths
+add_signoff stage-early 3 stage-placement signoff/adf_stage.toml --early build/stage/9_repair.def
 add top-synthesis 2 "" "" make synth-top
-add top-early "$early_cores" top-synthesis "" \
-    signoff_step "$log_dir/top-early.log" signoff/adf_top.toml --early build/syn/adf_top/synth.v -j "$early_cores"
+add_signoff top-early 2 top-synthesis signoff/adf_top.toml --early build/syn/adf_top/synth.v
+add bench-widths 3 "" "" make bench-widths
+add four-state 2 "" "" make fourstate
 
 # Stop the running steps on an interrupt
 declare -A state started running
@@ -118,7 +118,7 @@ launch() {
     used=$((used + cores[$name]))
 }
 
-# Start every step whose inputs are ready and whose cores fit, in the order listed
+# Start the ready steps in the order listed while their cores fit
 # A step that finds the machine idle starts even when it asks for more than the total.
 schedule() {
     local name need ready blocked
@@ -145,9 +145,11 @@ schedule() {
             finish "$name" 1 "not run because $blocked failed"
             continue
         fi
-        if [ "$ready" -eq 1 ] && { [ "$used" -eq 0 ] || [ $((used + cores[$name])) -le "$ci_cores" ]; }; then
-            launch "$name"
+        [ "$ready" -eq 1 ] || continue
+        if [ "$used" -gt 0 ] && [ $((used + cores[$name])) -gt "$ci_cores" ]; then
+            break
         fi
+        launch "$name"
     done
 }
 
