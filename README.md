@@ -105,9 +105,10 @@ mutants and coverage), synthesis and placement of the partition with gates on
 unmatched constraints, unconstrained endpoints, illegal macros and unconnected
 supplies, the floorplan and scan check, the equivalence of the placed netlist
 with the RTL, the early sign-off of both levels, the scan shift, threshold
-share and four-state checks, and the testbench at 16, 32 and 64 bits. It ends
-with a line that counts the steps passed and failed, after about 25 minutes on
-this machine (15 cores) from a clean checkout.
+share and four-state checks, and the testbench at 16, 32 and 64 bits. The
+steps run side by side on about 10 of the machine's 15 cores, and each step
+writes its own log to `build/ci/`. CI ends with a line that counts the steps
+passed and failed, after about 17 minutes from a clean checkout.
 
 | target | what it builds |
 |---|---|
