@@ -11,6 +11,20 @@ if {$mode ni {func shift}} {
     error "adf_stage.sdc: unknown mode $mode"
 }
 
+# The flow and the timing views time the scan inputs for setup in the functional mode as well. One hold
+# repair then covers the shift mode, whose -min budgets are the same, and the views carry the scan arcs
+# that the top times in both modes.
+set scan_setup 0
+if {[info exists ::ADF_SCAN_SETUP]} {
+    set scan_setup $::ADF_SCAN_SETUP
+} elseif {[info exists ::env(ADF_SCAN_SETUP)]} {
+    set scan_setup $::env(ADF_SCAN_SETUP)
+}
+set input_hold_allowance 0
+if {[info exists ::ADF_INPUT_HOLD_ALLOWANCE]} {
+    set input_hold_allowance $::ADF_INPUT_HOLD_ALLOWANCE
+}
+
 # Clocks
 if {$mode eq "func"} {
     set clk_period 889
@@ -61,7 +75,8 @@ set register [at_mean_arrival reg_clk]
 # The budgets were set once from flat timing of the routed top with the partition in all eight places:
 # -max is the largest delay outside any copy at SS, rounded up to 5 ps, and -min the smallest at FF,
 # rounded down to 5 ps. Shift mode runs the same paths outside the partition, so it takes the same -min
-# budgets, and its 10 ns clock leaves 4.5 ns of -max on every port.
+# budgets, and its 10 ns clock leaves 4.5 ns of -max on every port. The scan inputs have a -max budget
+# in the shift mode only.
 set addr_in_min 15
 set op_out_min 15
 set fwd_in_min 10
@@ -79,7 +94,6 @@ if {$mode eq "func"} {
     set rst_in 335
     set reg_in 2145
     set reg_out 2035
-    set scan_in_core 405
     set scan_out_core 420
 } else {
     foreach budget {addr_in op_out fwd_in fwd_out rst_in reg_in reg_out scan_in_core scan_out_core} {
@@ -120,14 +134,39 @@ for {set chain 0} {$chain < $last} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max $scan_in_core $core_scan_in
-set_input_delay {*}$core -min $scan_in_core_min $core_scan_in
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max $scan_in_core $core_scan_in
+    set_input_delay {*}$core -min $scan_in_core_min $core_scan_in
+    set_input_delay {*}$register -max $reg_in [get_ports "scan_in\[$last\]"]
+    set_input_delay {*}$register -min $reg_in_min [get_ports "scan_in\[$last\]"]
+} else {
+    set_input_delay {*}$core $scan_in_core_min $core_scan_in
+    set_input_delay {*}$register $reg_in_min [get_ports "scan_in\[$last\]"]
+}
 set_output_delay {*}$core -max $scan_out_core $core_scan_out
 set_output_delay {*}$core -min $scan_out_core_min $core_scan_out
-set_input_delay {*}$register -max $reg_in [get_ports "scan_in\[$last\]"]
-set_input_delay {*}$register -min $reg_in_min [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$register -max $reg_out [get_ports "scan_out\[$last\]"]
 set_output_delay {*}$register -min $reg_out_min [get_ports "scan_out\[$last\]"]
+
+# Allow for the top's clock variation at the clk inputs
+# The top's clock paths are about twice as long as the partition's, and their on-chip variation, which the
+# partition's own timing does not see, takes about 20 ps of hold from every clk input path across the
+# boundary. The flow repairs those inputs as if their -min budgets were that much lower, so that the timing
+# views ask the top for no more hold delay than the budgets give.
+if {$input_hold_allowance > 0} {
+    set_input_delay {*}$core -min [expr {$addr_in_min - $input_hold_allowance}] [get_ports addr_*]
+    set_input_delay {*}$core -min [expr {$fwd_in_min - $input_hold_allowance}] [get_ports fwd_in_*]
+    set_input_delay {*}$core -min [expr {$scan_in_core_min - $input_hold_allowance}] $core_scan_in
+}
+
+# Scan inputs in the functional mode
+# scan_en at 0 holds every scan flop on its D input, so scan_in loads no register and only its hold check
+# is kept. Sign-off's equivalence check proves it: with scan_en held at 0, the netlist equals RTL that reads
+# no scan_in.
+if {$mode eq "func" && !$scan_setup} {
+    # Scan inputs in the functional mode: no setup check, since scan_en at 0 deselects them in every flop
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # Register port crossings
 # clk and reg_clk are asynchronous. A path between them ends only at the first stage of a synchronizer or at

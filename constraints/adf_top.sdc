@@ -11,6 +11,15 @@ if {$mode ni {func shift}} {
     error "adf_top.sdc: unknown mode $mode"
 }
 
+# The flow times the scan inputs for setup in the functional mode as well, so that one hold repair
+# covers the shift mode, whose -min delays are the same.
+set scan_setup 0
+if {[info exists ::ADF_SCAN_SETUP]} {
+    set scan_setup $::ADF_SCAN_SETUP
+} elseif {[info exists ::env(ADF_SCAN_SETUP)]} {
+    set scan_setup $::env(ADF_SCAN_SETUP)
+}
+
 # Clocks
 if {$mode eq "func"} {
     set clk_period 889
@@ -68,7 +77,6 @@ if {$mode eq "func"} {
     set chain_out 485
     set reg_in 2000
     set reg_out 2000
-    set scan_in_core 355
     set scan_out_core 400
 } else {
     set addr_in 4000
@@ -128,14 +136,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend core_scan_out [get_ports "scan_out\[$chain\]"]
     }
 }
-set_input_delay {*}$core -max $scan_in_core $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max $scan_in_core $core_scan_in
+    set_input_delay {*}$core -min 0 $core_scan_in
+    set_input_delay {*}$register -max $reg_in $register_scan_in
+    set_input_delay {*}$register -min 0 $register_scan_in
+} else {
+    set_input_delay {*}$core 0 $core_scan_in
+    set_input_delay {*}$register 0 $register_scan_in
+}
 set_output_delay {*}$core -max $scan_out_core $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max $reg_in $register_scan_in
-set_input_delay {*}$register -min 0 $register_scan_in
 set_output_delay {*}$register -max $reg_out $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
+
+# Scan inputs in the functional mode
+# scan_en at 0 holds every scan flop, the partitions' included, on its D input, so scan_in loads no
+# register and only its hold check is kept. Sign-off's equivalence checks of both levels prove it: with
+# scan_en held at 0, each netlist equals RTL that reads no scan_in.
+if {$mode eq "func" && !$scan_setup} {
+    # Scan inputs in the functional mode: no setup check, since scan_en at 0 deselects them in every flop
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # Reset inputs
 # rst_n and reg_rst_n are asynchronous and enter only the first stage of their synchronizer at the spine

@@ -714,18 +714,42 @@ every placement. One partition SDC holds for all eight copies.
      - input 2.4 ns on ``reg_clk``
      - 35 / 2,145 ps
      - the same run as the register port
-   * - ``scan_in``, ``scan_out`` in ``func``
-     - 355 ps, 400 ps
-     - 400 ps, 445 ps
-     - 15 / 405 ps, 15 / 420 ps
-     - they sit among the address and operand pins and share their
-       budgets, except the ``reg_clk`` chain, which takes the register
-       port's budget
+   * - ``scan_in`` in ``func``
+     - 0 ps, hold only
+     - input 400 ps
+     - 15 ps, hold only
+     - ``scan_en`` at 0 selects D in every scan flop, so no register
+       takes ``scan_in`` and its setup is not checked (see below)
+   * - ``scan_out`` in ``func``
+     - 400 ps
+     - output 445 ps
+     - 15 / 420 ps
+     - it sits among the operand pins and shares their budget, except the
+       ``reg_clk`` chain, which takes the register port's budget
    * - every port in ``shift``
      - 4.0 ns
      - 4.5 ns
      - 0 / 4.5 ns
      - the 10 ns shift clock leaves ample room
+
+In ``func`` the scan inputs keep only their hold check, at the ``-min``
+budget that ``shift`` gives them (15 ps, or 35 ps for the ``reg_clk`` chain).
+Sign-off's equivalence check of each level proves that this is safe: with
+``scan_en`` held at 0 the netlist equals RTL that never reads ``scan_in``.
+The flow and the partition's timing views still time the scan inputs for
+setup in ``func``. A single hold repair then covers ``shift``, whose hold
+paths are among those of ``func`` and whose ``-min`` budgets are the same,
+and the views carry the scan arcs that the top times in ``shift``.
+
+The top's clock paths are about twice as long as the partition's, and their
+5% on-chip variation takes about 20 ps of hold from every path that crosses
+into a partition, which the partition's own timing does not see. A partition
+that just meets its ``-min`` budgets therefore gives timing views that ask the
+top to pad its inputs beyond the budgets, and at the address and scan inputs
+the padding ran past the ``-max`` budgets. The partition's flow repairs its
+``clk`` inputs (address, forwarded operand and scan) as if their ``-min``
+budgets were 20 ps lower, so that the views ask the top for no more than the
+budgets give. The views and sign-off read the budgets as they stand.
 
 The first budgets have minimum delays of 0 on every port at both levels.
 The top keeps them. ``scan_en`` has a constant

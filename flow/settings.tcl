@@ -1,6 +1,11 @@
 # Stage floorplan settings
 
 set_thread_count 4
+
+# Time the scan inputs for setup in the functional mode too, so that the hold repair covers the shift mode
+set ::ADF_SCAN_SETUP 1
+# Repair the clk inputs for the top's clock variation as well
+set ::ADF_INPUT_HOLD_ALLOWANCE 20
 set stage_dir build/stage
 if {[info exists ::env(STAGE_DIR)]} {
   set stage_dir $::env(STAGE_DIR)

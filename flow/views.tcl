@@ -17,11 +17,13 @@ define_corners $view
 read_corner_liberty $view [dict get $processes $view]
 read_db $stage_dir/final.odb
 
-# read the constraints with the tree built and without port drivers, which
-# would count a driving cell into every arc of the view
+# read the constraints with the tree built, without port drivers, which
+# would count a driving cell into every arc of the view, and with the budgets as
+# they stand
 set ::clock_tree_built 1
 set ::ADF_MODE func
 set ::ADF_NO_DRIVERS 1
+set ::ADF_INPUT_HOLD_ALLOWANCE 0
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 load_extraction_rules $platform_dir/rcx_patterns.rules

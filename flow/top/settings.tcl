@@ -1,6 +1,9 @@
 # Top flow settings
 
 set_thread_count 4
+
+# Time the scan inputs for setup in the functional mode too, so that the hold repair covers the shift mode
+set ::ADF_SCAN_SETUP 1
 set top_dir $::env(TOP_DIR)
 set stage_master adf_stage
 set stage_pattern {^u_stage([0-7])$}
