@@ -174,6 +174,22 @@ report_clock_latency -include_internal_latency
 # repair setup, then hold at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# pad every partition scan input by one buffer
+# The partitions' views ask the top for less hold delay on scan_in than their 15 ps -min budget, which binds
+# in both modes. Scan inputs take setup in the shift mode only, which leaves them over 4 ns.
+foreach inst [$block getInsts] {
+  if {![regexp $stage_pattern [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+      insert_buffer -load_pins [list "[$inst getName]/$pin"] -buffer_cell $scan_pad_cell \
+        -buffer_name [$inst getName]_scan_pad$chain -net_name [$inst getName]_scan_in$chain
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 

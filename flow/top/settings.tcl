@@ -77,6 +77,8 @@ set clock_wire_layer M5
 set trunk_layers M6-M7
 set partition_clock_delay BUFx4_ASAP7_75t_L
 set hold_margin 8
+# one buffer on each partition scan input, which its -min budget needs beyond the views' hold
+set scan_pad_cell BUFx2_ASAP7_75t_R
 set slew_margin 15
 
 # routing
