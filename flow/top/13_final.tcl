@@ -44,3 +44,12 @@ report_top_clocks {ss ff}
 # check the scan enable's slew, which its case analysis hides from the reports above
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+
+# report hold in the shift mode, which the functional mode's repair covers
+set ::ADF_MODE shift
+read_sdc $::env(TOP_SDC)
+foreach corner {ss ff} {
+  puts "shift mode, corner $corner min"
+  report_checks -scenes $corner -path_delay min -format slack_only
+}
+report_checks -path_delay min -format full_clock_expanded
