@@ -84,7 +84,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
 	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
-	flat-timing flat-timing-cases top-clock-report top-clock-report-cases bench-widths
+	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths
 .PHONY: signoff signoff-stage signoff-top own-checks
 signoff:
 	scripts/make_signoff.sh

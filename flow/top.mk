@@ -163,4 +163,6 @@ flat-rebudget: $(FLAT_INPUTS) scripts/flat/outside_delays.tcl
 	@$(call flat_env,$(TOP_DIR)/final.spef,$(TOP_SDC)) FLAT_DIR=$(FLAT_DIR) $(PNR) scripts/flat/outside_delays.tcl \
 		> $(FLAT_DIR)/outside_delays.log 2>&1; \
 		sed -n '/^largest outside delay by port group/,/^wrote/p' $(FLAT_DIR)/outside_delays.log; \
-		grep -q '^outside delays: done' $(FLAT_DIR)/outside_delays.log
+		grep '^budget margins:' $(FLAT_DIR)/outside_delays.log; \
+		grep -q '^outside delays: done' $(FLAT_DIR)/outside_delays.log && \
+		grep -q '^budget margins: PASS' $(FLAT_DIR)/outside_delays.log

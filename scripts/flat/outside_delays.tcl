@@ -16,14 +16,17 @@ set budget_names {addr addr_in op op_out fwd_in fwd_in fwd_out fwd_out rst_n rst
 set file [open $::env(STAGE_SDC)]
 set text [read $file]
 close $file
-# A group without a -min variable has the constraints' literal 0.
+# A group without a -min variable has the constraints' literal 0. The scan inputs have no -max budget in
+# the functional mode, whose setup check they do not take.
 set budgets [dict create]
 set min_budgets [dict create]
+set hold_only_groups {scan_in}
 foreach {group variable} $budget_names {
-  if {![regexp "\n\\s*set $variable (\[0-9.\]+)\n" $text -> value]} {
+  if {[regexp "\n\\s*set $variable (\[0-9.\]+)\n" $text -> value]} {
+    dict set budgets $group $value
+  } elseif {$group ni $hold_only_groups} {
     error "no budget $variable in $::env(STAGE_SDC)"
   }
-  dict set budgets $group $value
   set value 0
   regexp "\n\\s*set ${variable}_min (\[0-9.\]+)\n" $text -> value
   dict set min_budgets $group $value
@@ -74,6 +77,7 @@ proc register_means {pins corner clock} {
 }
 
 # early and late arrival of data at a pin for each edge, launched by a clock
+# A path that a false path ends has no late arrival, printed as dashes.
 proc data_arrivals {pin corner clock} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   foreach line [split $text "\n"] {
@@ -94,6 +98,9 @@ proc setup_outside {pin corner clock means} {
   set outside ""
   foreach {edge times} [data_arrivals $pin $corner $clock] {
     set time [lindex $times 1]
+    if {![string is double -strict $time]} {
+      continue
+    }
     if {[get_property $pin direction] eq "input"} {
       set value [expr {$time - $mean_late}]
     } else {
@@ -122,6 +129,9 @@ proc hold_outside {pin corner clock means} {
   set outside ""
   foreach {edge times} [data_arrivals $pin $corner $clock] {
     set time [lindex $times 0]
+    if {![string is double -strict $time]} {
+      continue
+    }
     if {[get_property $pin direction] eq "input"} {
       set value [expr {$time - $mean_early}]
     } else {
@@ -165,7 +175,10 @@ foreach copy [partition_copies] {
       continue
     }
     set clock [group_clock $group]
-    set largest [setup_outside $pin $slow $clock [dict get $means $clock $slow]]
+    set largest ""
+    if {$group ni $hold_only_groups} {
+      set largest [setup_outside $pin $slow $clock [dict get $means $clock $slow]]
+    }
     set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
     if {$largest eq "" && $smallest eq ""} {
       continue
@@ -225,6 +238,7 @@ print_table "smallest outside delay by port group and copy at corner $fast (ps),
 # print each copy's margin under both budget sets: the budget's room against the outside delay seen
 # Setup: budget less the largest delay. Hold: the smallest delay less the -min budget.
 puts "budget margin against the outside delay, worst group of each copy (ps)"
+set short {}
 puts [format "%-10s %9s %-8s %9s %-8s %9s %-8s %9s %-8s" copy "setup" first "hold" first "setup" new "hold" new]
 foreach copy [partition_copies] {
   set worst [dict create]
@@ -253,6 +267,9 @@ foreach copy [partition_copies] {
     foreach kind {setup hold} {
       lassign [dict get $worst $set $kind] margin group
       append line [format " %9.1f %-8s" $margin $group]
+      if {$set eq "first" && $margin < 0} {
+        lappend short "$copy $kind $group [format %.1f $margin]"
+      }
     }
   }
   puts $line
@@ -260,4 +277,9 @@ foreach copy [partition_copies] {
 report_copy_port_slack [list $slow $fast]
 puts "wrote $out_file"
 puts "outside delays: done"
+if {[llength $short]} {
+  puts "budget margins: FAIL, [llength $short] below 0 under the constraints' budgets: [join $short {; }]"
+} else {
+  puts "budget margins: PASS, every copy at 0 or more under the constraints' budgets"
+}
 exit 0
