@@ -7,10 +7,11 @@ TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 TOP_STAGE_LEF ?= build/views/adf_stage.lef
 TOP_STAGE_LIB ?= build/views/adf_stage_slow.lib
 TOP_STAGE_FAST_LIB ?= build/views/adf_stage_fast.lib
+TOP_STAGE_SDC ?= constraints/adf_stage.sdc
 TOP_STAGE_GDS ?= build/stage/final.gds
 TOP_STAGE_CHAINS ?= build/stage/scan_chains.txt
 TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl
-TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) STAGE_SDC=$(TOP_STAGE_SDC) \
 	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) STAGE_CHAINS=$(TOP_STAGE_CHAINS) QT_QPA_PLATFORM=offscreen
 
 # run one step on the database of the step before
@@ -71,7 +72,8 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 # Top flow from the clock tree on
 TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
 TOP_REPORTS = flow/common/reports.tcl $(TOP_CLOCK_SCRIPTS)
-$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
+$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) \
+	flow/top/budgets.tcl scripts/flat/outside.tcl scripts/flat/port_paths.tcl $(TOP_STAGE_SDC)))
 
 .PHONY: top-cts top-groute
 top-cts: $(TOP_DIR)/10_cts.png
@@ -102,7 +104,6 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 FLAT_DIR ?= build/flat
 TOP_STAGE_NETLIST ?= build/stage/final.v
 TOP_STAGE_SPEF ?= build/views/adf_stage.spef
-TOP_STAGE_SDC ?= constraints/adf_stage.sdc
 FLAT_INPUTS = $(TOP_DIR)/final.odb $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_SDC) $(TOP_STAGE_SDC) \
 	scripts/flat/flat_design.tcl scripts/flat/port_paths.tcl scripts/clock/arrivals.tcl
 flat_env = PLATFORM_DIR=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_DIR)/final.v STAGE_NETLIST=$(TOP_STAGE_NETLIST) \

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/flat/outside.tcl
 
 set view $::env(VIEW)
 set views_dir build/views
@@ -40,6 +41,14 @@ if {$view eq "abstract"} {
   # write the timing view of this corner
   report_worst_slack -max
   report_worst_slack -min
+
+  # write the mean clock latency from each clock pin to the registers, which the top's budget pass reads
+  set file [open $views_dir/adf_stage_$view.latency w]
+  foreach clock {clk reg_clk} {
+    lassign [register_means [dict get [registers_by_level $clock] top] $view $clock] early late
+    puts $file [format "%s %.3f %.3f" $clock $early $late]
+  }
+  close $file
   write_timing_model -scene $view -library_name adf_stage_$view -cell_name adf_stage $views_dir/adf_stage_$view.lib
 }
 puts "wrote the $view view"

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/budgets.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../../scripts/top_port_slack.tcl
 source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
@@ -175,21 +176,13 @@ report_clock_latency -include_internal_latency
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# pad every partition scan input by one buffer
-# The partitions' views ask the top for less hold delay on scan_in than their 15 ps -min budget, which binds
-# in both modes. Scan inputs take setup in the shift mode only, which leaves them over 4 ns.
-foreach inst [$block getInsts] {
-  if {![regexp $stage_pattern [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
-      insert_buffer -load_pins [list "[$inst getName]/$pin"] -buffer_cell $scan_pad_cell \
-        -buffer_name [$inst getName]_scan_pad$chain -net_name [$inst getName]_scan_in$chain
-    }
-  }
-}
+# hold the partition pins to their budgets: pad those that miss the -min, upsize ahead of those over the -max
+read_partition_budgets $::env(STAGE_SDC)
+set latencies [dict create \
+  ss [read_partition_latency [file rootname $::env(STAGE_LIB)].latency] \
+  ff [read_partition_latency [file rootname $::env(STAGE_FAST_LIB)].latency]]
+pad_partition_budgets ss ff $latencies $budget_pad $budget_margin $budget_weak_buffer
+speed_partition_budgets ss ff $latencies $budget_margin $budget_strong_buffer
 detailed_placement
 check_placement -verbose
 

@@ -77,8 +77,12 @@ set clock_wire_layer M5
 set trunk_layers M6-M7
 set partition_clock_delay BUFx4_ASAP7_75t_L
 set hold_margin 8
-# one buffer on each partition scan input, which its -min budget needs beyond the views' hold
-set scan_pad_cell BUFx2_ASAP7_75t_R
+# Budget pads: the buffer's delay at each corner, taken low at FF and high at SS, and the margin kept over
+# each -min budget for the changes that routing brings
+set budget_pad {cell BUFx2_ASAP7_75t_R ss 32.0 ff 11.0}
+set budget_margin 3.0
+set budget_strong_buffer BUFx6f
+set budget_weak_buffer BUFx2
 set slew_margin 15
 
 # routing
