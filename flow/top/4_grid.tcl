@@ -22,30 +22,29 @@ proc strap {grid layer settings} {
     -offset [dict get $settings offset]
 }
 
-# rails and straps of the spine, strips and channels, mesh on M7 to M9
+# rails and straps of the spine, strips and channels, mesh on M8 and M9
+# M7 has no straps, only the landings of the stacks from M5 to M8 and from M6 to M9, so its tracks stay
+# with the spine's vertical wires. The stacks from the top's own M6 straps keep two columns of cuts, which
+# holds each M7 landing to three tracks. The kit's wide-strap via rules are left out of the M6 stacks,
+# because with them V6 gets bar cuts at a wider pitch than the one given.
 define_pdn_grid -name top -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 strap top M5 $m5_strap
 strap top M6 $m6_strap
-strap top M7 $m7_strap
 strap top M8 $m8_strap
 strap top M9 $m9_strap
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $v8_cut_pitch -dont_use_vias widePWR -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# Over the partitions the M7 straps stand at half the pitch of the rest of the die, which halves the
-# length of M6 that carries a partition's current to the nearest strap. The spine keeps its wider pitch
-# for its vertical wires.
+# stack the partitions' M6 supply pins up to M9
 define_pdn_grid -name partitions -macro -cells $stage_master -voltage_domains Core \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
-strap partitions M7 $m7_partition_strap
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
-add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $v8_cut_pitch -dont_use_vias widePWR
 
 pdngen
 check_power_grid -net VDD

@@ -32,10 +32,13 @@ set register_ports {reg_req reg_addr* reg_data* reg_ack reg_clk rst_n reg_rst_n}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 1.0 pitch 21.6 offset 3.0}
-set m7_partition_strap {width 0.544 spacing 1.0 pitch 10.8 offset 3.0}
-set m8_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
-set m9_strap {width 1.6 spacing 1.04 pitch 10.8 offset 1.0}
+# Every M8 strap runs midway between two rows of M6 straps and clear of the partitions' M6 pins in all
+# rows, so no stack has to land on a strap of the other net.
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 3.405}
+# The M9 pitch is a thirteenth of the 155.844 um between the centres of a west and an east partition, and
+# a VSS and a VDD strap stand 1.32 um either side of every centre. The IR analysis draws a partition's
+# current at the middle of each of its M6 supply pins, so the stacks there carry nearly all of it.
+set m9_strap {width 1.6 spacing 1.04 pitch 11.988 offset 6.402}
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 set strap_clearance 0.1
