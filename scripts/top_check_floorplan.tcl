@@ -215,6 +215,80 @@ foreach name {VDD VSS} {
 result supplies [expr {[llength $supply_errors] == 0}] \
   [expr {[llength $supply_errors] ? [join $supply_errors ", "] : "VDD and VSS strapped on M8 and M9"}]
 
+# supplies on M7: via landings only
+# A supply shape on M7 that is not part of a via passes only as a pad on a landing of its own net and no
+# larger than the largest landing, so a strap of any length fails.
+set landing_long 0
+set landing_short 0
+set m7_shapes {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set landings($name) {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "M7"} {
+          lappend m7_shapes [list $name wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        set height [expr {[$shape yMax] - [$shape yMin]}]
+        set landing_long [expr {max($landing_long, $width, $height)}]
+        set landing_short [expr {max($landing_short, min($width, $height))}]
+        lappend landings($name) [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7"} {
+          lappend m7_shapes [list $name pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+set m7_errors {}
+foreach item $m7_shapes {
+  lassign $item name kind x0 y0 x1 y1
+  set long [expr {max($x1 - $x0, $y1 - $y0)}]
+  set short [expr {min($x1 - $x0, $y1 - $y0)}]
+  set on_landing 0
+  if {$long <= $landing_long && $short <= $landing_short} {
+    foreach landing $landings($name) {
+      lassign $landing lx0 ly0 lx1 ly1
+      if {$x0 < $lx1 && $lx0 < $x1 && $y0 < $ly1 && $ly0 < $y1} {
+        set on_landing 1
+        break
+      }
+    }
+  }
+  if {!$on_landing} {
+    lappend m7_errors [format "%s %s %.3f,%.3f to %.3f,%.3f" $name $kind \
+      [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  }
+}
+set landing_count [expr {[llength $landings(VDD)] + [llength $landings(VSS)]}]
+result m7_supply [expr {[llength $m7_errors] == 0}] [expr {[llength $m7_errors]
+  ? "[llength $m7_errors] supply shapes on M7 beyond via landings, first: [join [lrange $m7_errors 0 2] {; }]"
+  : [format "VDD and VSS on M7 only in %d via landings, largest %.3f x %.3f um" $landing_count \
+      [microns $landing_long] [microns $landing_short]]}]
+
 if {$failures > 0} {
   puts "$failures checks failed"
   exit 1

@@ -1,6 +1,18 @@
-# Project checks: four-state reset, scan shift and threshold share
+# Project checks: M7 supplies of the top, four-state reset, scan shift and threshold share
 
-.PHONY: fourstate fourstate-cases scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases
+.PHONY: top-check-m7-case fourstate fourstate-cases scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases
+
+# Require a supply strap and an oversized supply pad on M7 to fail the top's floorplan check
+top-check-cases: top-check-m7-case
+top-check-m7-case: $(TOP_DIR)/4_grid.odb tests/cases/top_m7_supply.awk scripts/top_check_floorplan.tcl
+	@mkdir -p $(TOP_DIR)/cases
+	@awk -f tests/cases/top_m7_supply.awk $(TOP_DIR)/4_grid.def > $(TOP_DIR)/cases/top_m7_supply.def
+	@echo "case top_m7_supply: expecting FAIL m7_supply on a VDD strap and a VSS pad"
+	@$(call top_check,$(TOP_DIR)/cases/top_m7_supply.def) > $(TOP_DIR)/cases/top_m7_supply.log 2>&1; \
+		status=$$?; grep -E '^FAIL' $(TOP_DIR)/cases/top_m7_supply.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL m7_supply: 2 supply shapes' $(TOP_DIR)/cases/top_m7_supply.log; then \
+			echo "case top_m7_supply: failed as it must"; \
+		else echo "case top_m7_supply: the check did not fail on both shapes"; exit 1; fi
 
 # Four-state reset of both levels from the RTL
 FOURSTATE_DIR ?= build/fourstate
