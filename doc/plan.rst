@@ -750,13 +750,59 @@ straps on M5 (vertical) and M6 (horizontal), starting at a 5.4 um pitch. M5
 straps run over the macros to reach their M4 supply stripes. The partition's
 power pins are its M6 straps.
 
-The top has straps on M8 and M9 at a 10.8 um pitch, and its power pins are
-its M9 straps. Over each partition, M7 straps at a 10.8 um pitch join the
-partition's M6 supply pins to M8, so that no point of an M6 strap lies more
-than 5.4 um from an M7 strap. In the spine, strips and channels M7 straps at a
-21.6 um pitch join the top's own M5 and M6 straps to M8, and M7 keeps the rest
-of its tracks for the spine's vertical wires. With M7 at 21.6 um over the
-partitions as well, the top's first sign-off read a VSS drop of 1.564%.
+The top's power is on M8 and M9, and its power pins are its M9 straps. M7
+carries no supply straps. The supply reaches the layers below through via
+stacks that use M7 only as a landing: from M9 to the partitions' M6 supply
+pins and to the top's own M6 straps, and from M8 to the top's M5 straps. The
+top's grid is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Joined to
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - M2 rails, M6, M8 by stacks
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - M5, M9 by stacks
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - M5 by stacks, M9
+   * - M9
+     - vertical
+     - 1.6
+     - 11.988
+     - M8, the top's M6 and the partitions' M6 pins by stacks
+
+The IR analysis draws a partition's current at the middle of each of its M6
+supply pins, so the M6 between that point and the nearest stack carries nearly
+all of it. The centres of a west and an east partition are 155.844 um apart,
+and the M9 pitch is 155.844 / 13 = 11.988 um, which puts a VSS and a VDD strap
+1.32 um either side of the centre of every partition. The earlier grid, with
+M7 straps at 10.8 um over the partitions, left up to 4.1 um of M6 to that
+point and read 1.237% (VDD). This grid reads 0.805% (VDD) and 0.588% (VSS),
+with each partition at the 37.7 mW of its own run, and both worst points lie
+at the top's own cells in the spine.
+
+Every M8 strap runs midway between two rows of M6 straps, clear of the
+partitions' M6 pins in all four rows, so no stack has to land next to a strap
+of the other net. Over the partitions each stack takes the whole crossing of
+M9 and the M6 pin. Stacks from the top's own M6 straps have two columns of
+cuts, so each of their M7 landings takes three tracks and the spine keeps its
+M7 tracks for its vertical wires. The cuts of V6 to V8 in stacks from M6 are
+at a 0.114 um pitch, and those in stacks from M5 at 0.078 um.
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
 add, it is split as 1.5% in the partition and 1.5% at the top. Each macro is
