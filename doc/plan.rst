@@ -295,6 +295,45 @@ The top holds the eight stations, 8 × (512 + F) flops (4,352 at 16 bits), four
 ``op_ready``, and 65 ``reg_clk`` flops for the register decode and the port
 reset. Its ``clk`` flops number 4,356 at 16 bits.
 
+Planned size
+~~~~~~~~~~~~
+
+The hand-off sheet estimates 24,000 cells for each partition and 17,000 for
+the top. Of the accepted field widths, 16 bits comes nearest, and at 16 bits
+the partition's planned size is its synthesized size, 27,260 cells without
+the eight macros. That is 14% above the estimate, where 32 bits would fall 39%
+below it (*Field width sizing*). The count is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14
+
+   * - Cells at 16 bits after synthesis
+     - Count
+   * - flops (the table above)
+     - 5,831
+   * - inverters, most of them at flop outputs, because the only flop with a
+       scan twin has an inverted output
+     - 4,322
+   * - AND-OR cells (8,915 OA332 and 1,895 AO32 among them), mostly the
+       crossbar's select trees, which give each of the 512 operand bits a
+       choice of S = 48 sources
+     - 11,453
+   * - AND gates, mostly the one-hot select terms
+     - 5,085
+   * - clock gates
+     - 110
+   * - other cells
+     - 459
+   * - total
+     - 27,260
+
+Halving the field width doubles F and S together, so the crossbar grows as
+their product, which is why 16 bits lands above the estimate while 32 bits
+lands below it. The top was planned at 17,000 cells and synthesizes to 9,378
+cells without its partitions. The routed sizes of both levels are given in
+the README with the run that measured them.
+
 Scan chains
 ~~~~~~~~~~~
 
