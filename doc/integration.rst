@@ -106,8 +106,7 @@ falls is lost.
 
 ``scan_en`` must be 0 in functional operation. A scan shift leaves the RAM
 untouched but not the flops, so assert both resets after scan before you use
-the design again. In the layout built today the top's own chains are not yet
-stitched, and their ``scan_out`` bits are tied low.
+the design again.
 
 
 Register port software rules
@@ -140,50 +139,158 @@ Timing budgets
 --------------
 
 The partition is signed off with one SDC, ``constraints/adf_stage.sdc``, in
-both modes, against the partition budgets given in the plan. Those budgets
-are set once more after the first flat run, and ``runs/`` records both sets
-with each instance's worst port-path slack. The partition is to be signed
-against the later set, which ``constraints/adf_stage.sdc`` does not hold yet.
-The top is signed off with
+both modes and for all eight placements. Its port budgets count from the mean
+clock arrival at the partition's registers. They were set twice: first from
+the plan, and once more from flat timing of the routed top with the partition
+in all eight places (runs/rebudget.rst). The SDC holds the second set, and the
+top must keep every copy within it. The top itself is signed off with
 ``constraints/adf_top.sdc`` against the top budgets in the plan, and these are
-the figures that your blocks must meet at the top's ports. Flat timing of the
-top covers every link between the partitions.
+the figures that your blocks must meet at the top's ports.
+
+The table gives, for each port group in ``func``, both budget sets as
+``-min`` / ``-max`` in ps, the copies whose flat delays set the second set,
+and the smallest margin that the top leaves over the eight copies on the
+layouts of the clean ``make signoff`` run (runs/signoff-1.rst). A negative
+margin is a miss and stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 16 16
+
+   * - Group
+     - First set
+     - Second set
+     - Set by (min / max)
+     - Setup margin
+     - Hold margin
+   * - ``addr``
+     - 0 / 400
+     - 15 / 405
+     - stage 4 / 7
+     - +1.0 (stage 3)
+     - -14.0 (stage 4)
+   * - ``op``
+     - 0 / 445
+     - 15 / 425
+     - stage 7 / 3
+     - -8.5 (stage 4)
+     - +4.6 (stage 1)
+   * - ``fwd_in``
+     - 0 / 630
+     - 10 / 610
+     - stage 0 / 0
+     - -7.2 (stage 0)
+     - +9.7 (stage 0)
+   * - ``fwd_out``
+     - 0 / 450
+     - 5 / 335
+     - stage 4 / 1
+     - -16.6 (stage 1)
+     - +6.4 (stage 0)
+   * - ``rst_n``, ``scan_en``
+     - 0 / 400
+     - 115 / 335
+     - stage 4 / 7
+     - +8.5 (stage 3)
+     - -19.9 (stage 4)
+   * - ``reg_req``, ``reg_addr``, ``reg_data``, ``reg_rst_n``
+     - 0 / 2,400
+     - 35 / 2,145
+     - stage 0 / 1
+     - +782.7 (stage 1)
+     - +19.2 (stage 4)
+   * - ``reg_ack`` and the ``reg_clk`` chain's ``scan_out``
+     - 0 / 2,400
+     - 10 / 2,035
+     - stage 6 / 0
+     - +15.6 (stage 0)
+     - -9.8 (stage 7)
+   * - ``scan_in``
+     - 0 / 400
+     - 15 / none in ``func``
+     - stage 4 / 7
+     - not checked in ``func``
+     - +1.2 (stage 4)
+   * - ``scan_out``
+     - 0 / 445
+     - 15 / 420
+     - stage 7 / 4
+     - -12.3 (stage 4)
+     - +3.6 (stage 1)
+
+In ``shift`` every port has 4.5 ns of ``-max`` and the same ``-min`` budgets
+as in ``func``. The scan inputs have no setup check in ``func``, because
+``scan_en`` at 0 keeps every scan flop on its functional input.
+
+The top reaches these margins with a pass in its tree step that pads, weakens
+or upsizes the top's cells at the partition pins. The repairs after it see
+the partition's timing views and not its budgets, so part of the pass is
+undone by the time the top is routed. Flat timing of the top, which covers
+every link between the partitions, passes in every copy with these misses,
+because the partition's own hold and setup slack exceed them. The address
+inputs are driven from the top's ports, whose input delay is 355 ps at most
+and 0 ps at least, so a copy's address path must hold at least 15 ps at FF and
+at most 50 ps at SS. A buffer that adds 15 ps at FF adds about 40 ps at SS,
+so no pad fits that window.
 
 
 Hand-off views
 --------------
 
-A single ``make views`` target that writes the hand-off views of both levels
-is planned and not yet built. The views that exist today are written by the
-flow's own steps (``make stage-final stage-views`` and ``make top-final``):
+``make views`` writes the hand-off views of both levels into
+``build/handoff/``, from the layouts that ``make signoff`` judges. The flow
+steps that make each view, and what reads each view back, are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 26 30 22 22
 
    * - File
      - Contents
-   * - ``build/views/adf_stage.lef``
-     - the abstract of ``adf_stage``, with its pins, blockages and power pins
-   * - ``build/views/adf_stage_slow.lib``, ``adf_stage_typical.lib``,
-       ``adf_stage_fast.lib``
-     - the timing view of ``adf_stage`` at SS, TT and FF, in ``func``,
-       written without port drivers
-   * - ``build/views/adf_stage.v``
-     - the routed netlist of ``adf_stage``
-   * - ``build/views/adf_stage.spef``
-     - the extracted parasitics of ``adf_stage``, one file for every corner,
-       since the kit's extraction rules hold one corner
-   * - ``build/stage/final.gds``
+     - Made by
+     - Read back by
+   * - ``adf_stage.gds``
      - the layout of ``adf_stage``
-   * - ``build/top/final.def``, ``final.v``, ``final.spef``
-     - the routed layout, netlist and extracted parasitics of ``adf_top``
-   * - ``build/top/final.gds``
+     - ``make stage-final``
+     - the top's stream step, which merges it and stops when an instance
+       count differs, and the top's lvs and drc in sign-off
+   * - ``adf_stage.lef``
+     - the abstract of ``adf_stage``, with its pins, blockages and M6 power
+       pins
+     - ``make stage-views``
+     - the top's flow, which places and routes against it
+   * - ``adf_stage_slow.lib``, ``adf_stage_typical.lib``,
+       ``adf_stage_fast.lib``
+     - the timing views of ``adf_stage`` at SS, TT and FF, each written in a
+       session of its own, in ``func`` with the scan arcs kept and without
+       port drivers
+     - ``make stage-views``
+     - the top's flow and the top's sign-off, which time the top against
+       them in both modes
+   * - ``adf_stage.v``, ``adf_stage.spef``
+     - the routed netlist of ``adf_stage`` and its extracted parasitics, one
+       file for every corner, since the kit's extraction rules hold one
+       corner
+     - ``make stage-views``
+     - flat timing, which reads them under every copy
+   * - ``adf_top.gds``
      - the layout of ``adf_top``, merged with the eight partition layouts
+     - ``make top-final``
+     - the top's lvs and drc in sign-off
+   * - ``adf_top.v``, ``adf_top.spef``
+     - the routed netlist of ``adf_top`` and its parasitics
+     - ``make top-final``
+     - flat timing and the top's scan shift
+   * - ``adf_stage.sdc``, ``adf_top.sdc``
+     - the constraints of each level, for ``func`` and ``shift`` (the mode is
+       chosen by the ``ADF_MODE`` variable)
+     - committed in ``constraints/``
+     - sign-off, in both modes at SS and FF
 
-No abstract or timing view of ``adf_top`` exists yet. The constraints of both
-levels, for ``func`` and ``shift``, are ``constraints/adf_stage.sdc`` and
-``constraints/adf_top.sdc``.
+The views step also writes ``adf_stage_slow.latency`` and
+``adf_stage_fast.latency`` in ``build/views/``, the mean clock latency from each clock pin to the
+registers, which the top's budget pass reads. No abstract or timing view of
+``adf_top`` is made.
 
 The macros have a typical timing view only and are timed with a 10% derate,
 so every figure in the views that passes through a macro is an estimate. The
