@@ -167,3 +167,10 @@ flat-rebudget: $(FLAT_INPUTS) scripts/flat/outside_delays.tcl
 		grep '^budget margins:' $(FLAT_DIR)/outside_delays.log; \
 		grep -q '^outside delays: done' $(FLAT_DIR)/outside_delays.log && \
 		grep -q '^budget margins: PASS' $(FLAT_DIR)/outside_delays.log
+
+# picture of the merged stream, with the partitions' contents
+PYTHON_EXE ?= python3
+.PHONY: top-stream-picture
+top-stream-picture: $(TOP_DIR)/final_stream.png
+$(TOP_DIR)/final_stream.png: $(TOP_DIR)/final.gds scripts/top_gds_picture.py
+	$(PYTHON_EXE) scripts/top_gds_picture.py $< $(TOP_PLATFORM)/KLayout/asap7.lyp $@ 300
