@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The partitions' scan inputs keep only their hold check in the functional mode, so sign-off takes them as asynchronous there
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_stage*.scan_in"]
+modes = ["func"]
+reason = "scan_en at 0 holds every scan flop on its D input, so no register takes scan_in in this mode; the equivalence checks of both levels prove it with scan_en held at 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
