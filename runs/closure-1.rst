@@ -105,5 +105,6 @@ again on the routed top, as a scripted ECO judged in the flat session that
 timing: the flat session takes the mean of every register, the copies'
 included, as the reference of the top's port delays (about 30 ps later than
 the top's own ``reg_clk`` registers), and the latency written by the views
-step is taken with an ideal slew at the clock pin. Sign-off's drc has not yet
-seen the new via stacks alone; the clean run judges them.
+step is taken with an ideal slew at the clock pin. The new via stacks were
+first seen by sign-off's drc in the clean run, which found their landings on
+M6 and M7 too wide (runs/signoff-1.rst).

@@ -191,3 +191,63 @@ gives its commands, its failing paths or report lines and what followed.
      - 0
      - 4,102
      - top-signoff-2
+   * - partition, closure rebuild
+     - partition
+     - routed
+     - +47.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,698
+     - closure-1
+   * - top, M8 and M9 grid, budget pass
+     - top
+     - routed
+     - +22.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,976
+     - closure-1
+   * - top, budget change round (branch)
+     - top
+     - routed, ECO
+     - +27.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - \-
+     - budget-eco-1
+   * - partition, clean make signoff
+     - partition
+     - sign-off, PASS
+     - +50.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 5,698
+     - signoff-1
+   * - top, clean make signoff
+     - top
+     - sign-off, FAIL (crossings, drc)
+     - +29.7
+     - 0
+     - +6.0
+     - 0
+     - 1,662 (drc, sampled)
+     - 3,976
+     - signoff-1
+   * - flat, clean make signoff
+     - both
+     - flat timing
+     - +17.9
+     - 0
+     - +5.9
+     - \-
+     - \-
+     - \-
+     - signoff-1

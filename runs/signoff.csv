@@ -5,35 +5,35 @@ adf_stage,bench_operand_latency_cycles,3
 adf_stage,bench_reg_ack_latency_idle_edges,6
 adf_stage,bench_workload_from_ns,18114.6
 adf_stage,bench_workload_to_ns,19182.6
-adf_stage,cell_area_um2,5668.02
+adf_stage,cell_area_um2,5698.16
 adf_stage,core_area_um2,19679.5
 adf_stage,die_area_um2,20295.4
-adf_stage,excepted_endpoints,216
-adf_stage,exceptions,7
-adf_stage,hold_slack_ns,0.012159
+adf_stage,excepted_endpoints,241
+adf_stage,exceptions,8
+adf_stage,hold_slack_ns,0.012449
 adf_stage,max_delays_ns,0.889
 adf_stage,period_ns,0.889
-adf_stage,power_mw,37.7407
-adf_stage,setup_slack_ns,0.045733
+adf_stage,power_mw,38.2335
+adf_stage,setup_slack_ns,0.050707
 adf_stage,synth_cells,27260
-adf_stage,timed_endpoints,26360
-adf_stage,wire_length_um,492605
+adf_stage,timed_endpoints,26335
+adf_stage,wire_length_um,493152
 adf_top,bench_cycles,21594
 adf_top,bench_headers_per_cycle,1
 adf_top,bench_operand_latency_cycles,3
 adf_top,bench_reg_ack_latency_idle_edges,6
 adf_top,bench_workload_from_ns,18114.6
 adf_top,bench_workload_to_ns,19182.6
-adf_top,cell_area_um2,4102.32
+adf_top,cell_area_um2,3976.07
 adf_top,core_area_um2,192765
 adf_top,die_area_um2,193079
-adf_top,excepted_endpoints,8
-adf_top,exceptions,5
-adf_top,hold_slack_ns,0.00063
+adf_top,excepted_endpoints,227
+adf_top,exceptions,6
+adf_top,hold_slack_ns,0.005967
 adf_top,max_delays_ns,0.889
 adf_top,period_ns,0.889
-adf_top,power_mw,331.219
-adf_top,setup_slack_ns,0.032926
+adf_top,power_mw,335.757
+adf_top,setup_slack_ns,0.029732
 adf_top,synth_cells,9386
-adf_top,timed_endpoints,38618
-adf_top,wire_length_um,672755
+adf_top,timed_endpoints,38399
+adf_top,wire_length_um,674661

@@ -9,36 +9,37 @@ forwarded link, the register decode and the clock and reset distribution. Both
 levels are built on ASAP7 for 1.125 GHz and take one header per cycle with no
 backpressure. The field width of the crossbar is 16 bits.
 
-<img src="runs/stage-signoff-2.png" width="220" alt="Routed stage partition">
-<img src="runs/top-signoff-2.png" width="100" alt="Routed top with its eight partitions">
+<img src="runs/signoff-1-top.png" width="120" alt="Merged top stream with the eight partitions, M2, M3 and the spine's M7">
 
-Both levels pass their whole sign-off with `signoff`: SIGNOFF PASS for
-`adf_stage` (28 checks) and for `adf_top` (29 checks), whose levels check
-reads the partition's passing run. The two runs were made one after the other
-on layouts rebuilt from the committed flow, not in one `make signoff` call,
-and the project's own checks passed on the same layouts. The table gives each
-target with its measured figure and the run that produced it.
+The design is not signed off yet. One `make signoff` call rebuilt both levels
+from a clean checkout of commit 3ade370 in 166 minutes (runs/signoff-1.rst).
+The partition gives SIGNOFF PASS. The top gives SIGNOFF FAIL on two checks:
+drc, where the via stacks of its new M8 and M9 grid break the width rules of
+M6 and M7, and crossings, which is mended at commit 675d317 (`--only
+crossings` passes on the same layout). Every own check passes except the
+budget margins of `make flat-rebudget`. The table gives each target with the
+figure of that run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition +45.7 ps, top +32.9 ps (sign-off); flat +22.4 ps | stage-signoff-2, top-signoff-2 |
-| hold at SS and FF | slack at least 0 | partition +12.2 ps, top +0.6 ps (sign-off, FF); flat +1.6 ps at FF | stage-signoff-2, top-signoff-2 |
-| insertion delay inside a partition | at most 350 ps | 223.5 ps at SS | top-signoff-2 (clock report) |
-| insertion delay from the top root | at most 595 ps | 556.1 ps at SS | top-signoff-2 (clock report) |
-| skew over both levels | at most 100 ps | 57.6 ps at SS | top-signoff-2 (clock report) |
+| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition +50.7 ps, top +29.7 ps (sign-off); flat +17.9 ps | signoff-1 |
+| hold at SS and FF, both modes | slack at least 0 | partition +12.4 ps, top +6.0 ps (sign-off, FF); flat +5.9 ps at FF | signoff-1 |
+| insertion delay inside a partition | at most 350 ps | 221.2 ps at SS | signoff-1 (clock report) |
+| insertion delay from the top root | at most 595 ps | 543.5 ps at SS | signoff-1 (clock report) |
+| skew over both levels | at most 100 ps | 60.8 ps at SS | signoff-1 (clock report) |
 | address port to operand port | at most 5 cycles | 3 cycles | testbench, every run |
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
-| port budgets of one partition SDC | flat timing passes in every copy | passes; the top exceeds the rebudgeted budgets by up to 49.7 ps (`-max`) and 3.7 ps (`-min`) on `scan_in` | top-signoff-2 |
-| scan chains | at most 250 flops | partition 240 and 241, top 241 and 242 | `make stage-check scan-shift-top` on the signed-off layouts |
-| SLVT share | at most 25% of cells | partition 0.1%, top 7.0% | `make vt-share` on the routed netlists |
-| partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; die area 20,295.4 um² | stage-signoff-2 |
-| top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | top-signoff-2 |
-| channels between rows | at most 10 um | 5.04 um | `make top-check` on the signed-off layout |
-| static IR drop | 1.5% in each level | partition 0.67%, top 1.237% | stage-signoff-2, top-signoff-2 |
-| lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 at each level | stage-signoff-2, top-signoff-2 |
-| partition cells | 24,000 planned | 27,260 after synthesis | stage-signoff-2 |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels | stage-signoff-2, top-signoff-2 |
+| port budgets of one partition SDC | every copy within them | 18 margins below 0, worst -19.9 ps (hold, `rst_n` of `u_stage4`); flat timing passes in every copy | signoff-1 (`flat-rebudget`) |
+| scan chains | at most 250 flops | partition 241, top 242 | signoff-1 (floorplan and scan checks) |
+| SLVT share | at most 25% of cells | partition 0.3%, top 6.9% | signoff-1 (`vt-share`) |
+| partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; 20,295.4 um² | signoff-1 |
+| top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | signoff-1 |
+| channels between rows | at most 10 um | 5.04 um | signoff-1 (`top-check`) |
+| static IR drop | 1.5% in each level | partition 0.56%, top 0.87% | signoff-1 |
+| lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 at each level | signoff-1 |
+| cells | 24,000 per partition and 17,000 at the top planned, 209,000 in all | partition 27,260 after synthesis and 37,962 placed; top 9,386 after synthesis and 26,992 placed; 227,238 after synthesis and 330,688 placed in all, with 64 macros placed | signoff-1 |
+| sign-off | SIGNOFF PASS at every level | partition PASS, top FAIL (crossings, drc) | signoff-1 |
 
 ## Status
 
@@ -46,47 +47,38 @@ The RTL is frozen at commit 758e548, the last change to `rtl/`. The
 outline that 48% starting utilization gives at the freeze is 125.28 x 162.0 um
 (20,295.4 um²) for the partition and 291.168 x 663.12 um (193,079.4 um²) for
 the top die, derived in the specification (*Partition outline at RTL freeze*)
-and held as goals on `die_area_um2` in both sign-off configurations. Later RTL
-changes need a reason from a report, a review or a failing test. CI runs
-coverage from the freeze on.
+and held as locked goals on `die_area_um2`. Later RTL changes need a reason
+from a report, a review or a failing test.
 
+What is closed: the RTL of both levels and its testbench (twelve runs, every
+run passing at 16, 32 and 64 bits, with resets held for the stated eight
+cycles and a separate probe of shorter pulses), both levels routed to GDS on
+the designed floorplan with scan at both levels, the top's grid on M8 and M9
+with M7 left to signals, flat timing passing in every copy in both modes at
+SS and FF, hold repaired for both modes in the flow, and the partition's
+whole sign-off in the clean run. The router's own commands stand behind
+procedures in `tools/`.
 
-What is closed: the RTL of both levels and its testbench (eleven runs, every
-run passing at 16, 32 and 64 bits), both levels routed to GDS on the designed
-floorplan with scan at both levels, the hand-off views, flat timing passing in
-every copy in both modes at SS and FF, the one rebudget of the partition's
-port budgets, and a passing whole sign-off at each level, recorded in
-runs/signoff.csv.
+What is open:
 
-What is open or thin:
+- The top's drc: 623 M6.W.2, 933 M7.W.2 and 106 V7.M7.EN.1 markers on a fifth
+  of the windows, all at the landings of the grid's via stacks, which must be
+  held to the 640 nm width of M6 and M7. The top's whole sign-off is to be
+  run again after that fix, with the crossing entry of commit 675d317.
+- Port budgets. After the one rebudget the top does not keep every copy
+  within the partition budgets (`signoff/pending`, runs/closure-1.rst). A
+  round of changes on the routed top, tried on branch `budget-eco`, met every
+  setup margin and all hold margins but the address inputs', whose window of
+  15 ps at FF against 50 ps at SS no pad fits (runs/budget-eco-1.rst).
+- Release 1.0 is not made.
 
-- After the rebudget the top's hold repair pads the partition inputs, so the
-  top uses more delay outside the partition than the rebudgeted `-max`
-  budgets allow. On the signed-off layout `scan_in` of `u_stage7` takes
-  454.7 ps against 405 ps, and `scan_in` of `u_stage4` and `u_stage5` arrives
-  3.7 ps earlier than its 15 ps `-min` budget (`make flat-rebudget`,
-  runs/top-signoff-2.rst). Flat timing still passes, on the partition's own
-  slack. A partition that only just met its budgets would not.
-- Hold margins are thin: 0.6 ps at the top's sign-off (FF, `scan_in[133]`
-  into `u_stage5`) and 1.6 ps in flat timing at FF.
-- The flow repairs hold in the functional mode only. Shift-mode hold is
-  judged by sign-off, where it passes.
-- No single `make signoff` call has been run from a clean checkout. Its
-  parts were run separately: the flow of both levels, each level's whole
-  sign-off and the own checks (`make own-checks` and `vt-share` on the routed
-  netlists). The flow was shown to rebuild both levels byte-identical.
-
-Known weakness: nine of the mutants that the bench catches at the top (seven
-in the select decode and crossbar, two in select registers) are caught by
-profile writes chosen for the (stage, field, code) pairs of the current draw,
-listed as `EXTRA_FIELD` in the bench. The general pattern of the bench reaches
-one (field, code) pair in eight at each stage, so another draw or a change of
-the RTL's text will bring such survivors back. Covering every pair takes some
-16,000 register writes, which does not fit the bench's 40 s.
-
-Figures come from the runs named in the table. The partition's whole
-sign-off ran on commit bb3bca6 and the top's on commit 85a2b07, and
-runs/runs.rst lists every run.
+Known weaknesses: nine of the mutants that the bench catches at the top are
+caught by profile writes chosen for the current draw (`EXTRA_FIELD` in the
+bench), since every code in every field at every stage would take 16,384
+writes, about 97 s of simulation against 40 s for a run. One control mutant of
+the partition, the lost reset of `u_addr_port.read_valid`, is caught only by
+the short reset probe. The macros have a typical timing view only, so paths
+through them are estimates.
 
 ## Using the repository
 
@@ -118,9 +110,10 @@ passed and failed, after about 17 minutes from a clean checkout.
 | `make top-place` | the top from floorplan to detailed placement on the partition's views |
 | `make bench-widths` | every testbench run at 16, 32 and 64 bits |
 | `make fourstate`, `make scan-shift`, `make scan-shift-top`, `make vt-share` | the project's own checks |
-| `make flat-timing`, `make top-clock-report` | flat timing across both levels and the two-level clock report |
+| `make flat-timing`, `make top-clock-report`, `make flat-rebudget` | flat timing across both levels, the two-level clock report and each copy's budget margins |
+| `make top-stream-picture` | a picture of the merged top stream |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/` |
-| `make signoff` | both levels rebuilt and signed off with `signoff`, then every own check |
+| `make signoff` | both levels rebuilt and signed off with `signoff --record`, the top built while the partition is judged and the own checks run while the top is, with a log of each part in `build/signoff_logs/`; about 3 hours |
 
 `build/` is the output folder. Make it a link to a cache folder if you want
 results kept between checkouts.
