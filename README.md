@@ -77,8 +77,12 @@ caught by profile writes chosen for the current draw (`EXTRA_FIELD` in the
 bench), since every code in every field at every stage would take 16,384
 writes, about 97 s of simulation against 40 s for a run. One control mutant of
 the partition, the lost reset of `u_addr_port.read_valid`, is caught only by
-the short reset probe. The macros have a typical timing view only, so paths
-through them are estimates.
+the short reset probe. The top's budget pass in the tree step also upsized
+the clock delay buffers ahead of `u_stage0` to `u_stage3`, which clocks those
+four copies about 10 ps earlier at FF than the others. The layouts of the clean run
+carry this, and branch `budget-eco` leaves the clock network out of the pass.
+The macros have a typical timing view only, so paths through them are
+estimates.
 
 ## Using the repository
 
