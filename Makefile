@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/stage.mk
 -include flow/top.mk
 -include tests/checks.mk
+-include eco/eco.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
@@ -68,14 +69,14 @@ bench-widths:
 # Hand-off views of both levels
 HANDOFF := build/handoff
 .PHONY: views
-views: stage-views top-final
+views: stage-views top-eco
 	@mkdir -p $(HANDOFF)
 	cp build/views/adf_stage.lef build/views/adf_stage_slow.lib build/views/adf_stage_typical.lib \
 		build/views/adf_stage_fast.lib build/views/adf_stage.v build/views/adf_stage.spef $(HANDOFF)/
 	cp build/stage/final.gds $(HANDOFF)/adf_stage.gds
-	cp build/top/final.v $(HANDOFF)/adf_top.v
-	cp build/top/final.spef $(HANDOFF)/adf_top.spef
-	cp build/top/final.gds $(HANDOFF)/adf_top.gds
+	cp $(ECO_DIR)/final.v $(HANDOFF)/adf_top.v
+	cp $(ECO_DIR)/final.spef $(HANDOFF)/adf_top.spef
+	cp $(ECO_DIR)/final.gds $(HANDOFF)/adf_top.gds
 	cp constraints/adf_stage.sdc constraints/adf_top.sdc $(HANDOFF)/
 	@echo "views: written to $(HANDOFF)"
 
@@ -84,8 +85,9 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
 	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
-	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths
-.PHONY: signoff signoff-stage signoff-top own-checks
+	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths \
+	eco-flat-timing eco-flat-rebudget eco-clock-report
+.PHONY: signoff signoff-stage signoff-top signoff-top-eco own-checks
 signoff:
 	scripts/make_signoff.sh
 
@@ -94,5 +96,8 @@ signoff-stage:
 
 signoff-top:
 	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-top-eco:
+	signoff run signoff/adf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

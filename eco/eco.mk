@@ -1,0 +1,59 @@
+# Die-edge M9 strap ECO on the released top
+
+ECO_DIR ?= build/top_eco
+ECO_START ?= $(TOP_DIR)/final.odb
+
+# redraw the edge straps on the routed top
+$(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_COMMON)
+	@mkdir -p $(ECO_DIR)
+	@echo "top eco: edge straps"
+	@rm -f $@
+	@$(TOP_ENV) START_DB=$(ECO_START) ECO_DIR=$(ECO_DIR) $(PNR) eco/edge_straps.tcl > $(ECO_DIR)/edge_straps.log 2>&1 \
+		&& test -f $@ && grep -q '^edge straps: done' $(ECO_DIR)/edge_straps.log \
+		|| (tail -30 $(ECO_DIR)/edge_straps.log; false)
+	@grep '^edge straps:' $(ECO_DIR)/edge_straps.log
+	@cmp -s $(ECO_DIR)/final.v $(TOP_DIR)/final.v || (echo "top eco: the netlist differs from the released one"; \
+		rm -f $@; false)
+
+# stream the changed top with the partition's layout
+$(ECO_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(ECO_DIR)/final.odb $(TOP_STAGE_GDS)
+	@echo "top eco: stream"
+	@rm -f $@
+	@$(TOP_ENV) TOP_DIR=$(ECO_DIR) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py \
+		> $(ECO_DIR)/stream.log 2>&1 && test -f $@ || (tail -10 $(ECO_DIR)/stream.log; false)
+
+# draw the west and east edges of the released and the changed stream
+ECO_PICTURES := $(foreach side,west east,$(ECO_DIR)/edge_$(side).png)
+$(ECO_DIR)/edge_%.png: eco/edge_picture.py $(ECO_DIR)/final.gds $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) eco/edge_picture.py $* $(TOP_DIR)/final.gds $(ECO_DIR)/final.gds $(TOP_PLATFORM)/KLayout/asap7.lyp $@
+
+.PHONY: top-eco
+top-eco: $(ECO_DIR)/final.gds $(ECO_PICTURES)
+
+# Flat timing, budget margins and the clock of both levels on the changed top's parasitics
+# The netlist is the released one (the ECO step holds it unchanged), so only the parasitics differ.
+ECO_FLAT_DIR ?= $(ECO_DIR)/flat
+ECO_FLAT_INPUTS = $(ECO_DIR)/final.odb $(filter-out $(TOP_DIR)/final.odb,$(FLAT_INPUTS))
+
+.PHONY: eco-flat-timing eco-flat-rebudget eco-clock-report
+eco-flat-timing: $(ECO_FLAT_INPUTS) scripts/flat/flat_timing.tcl
+	@mkdir -p $(ECO_FLAT_DIR)
+	@status=0; for mode in func shift; do \
+		echo "flat timing after the ECO: mode $$mode"; \
+		$(call flat_run,$(ECO_FLAT_DIR)/$$mode.log,$(ECO_DIR)/final.spef,$(TOP_SDC),$$mode) || status=1; \
+	done; exit $$status
+
+eco-flat-rebudget: $(ECO_FLAT_INPUTS) scripts/flat/outside_delays.tcl
+	@mkdir -p $(ECO_FLAT_DIR)
+	@echo "outside delays after the ECO: every copy, setup at the slow corner and hold at the fast"
+	@$(call flat_env,$(ECO_DIR)/final.spef,$(TOP_SDC)) FLAT_DIR=$(ECO_FLAT_DIR) $(PNR) scripts/flat/outside_delays.tcl \
+		> $(ECO_FLAT_DIR)/outside_delays.log 2>&1; \
+		sed -n '/^largest outside delay by port group/,/^wrote/p' $(ECO_FLAT_DIR)/outside_delays.log; \
+		grep '^budget margins:' $(ECO_FLAT_DIR)/outside_delays.log; \
+		grep -q '^outside delays: done' $(ECO_FLAT_DIR)/outside_delays.log && \
+		grep -q '^budget margins: PASS' $(ECO_FLAT_DIR)/outside_delays.log
+
+eco-clock-report: $(ECO_FLAT_INPUTS) scripts/clock/clock_report.tcl
+	@mkdir -p $(ECO_FLAT_DIR)
+	@echo "clock report after the ECO: clk at both levels"
+	@$(call clock_run,$(ECO_FLAT_DIR)/clock.log,$(ECO_DIR)/final.spef)
