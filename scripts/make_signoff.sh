@@ -23,7 +23,7 @@ part() {
 # Build the partition and its views
 part stage-build stage-final stage-views || failed+=(stage-build)
 
-# Sign off the partition while the top is built
+# Sign off the partition while the top and its ECO are built
 part stage-signoff signoff-stage SIGNOFF_ARGS=--record > "$logs/stage-signoff.status" &
 stage_job=$!
 part top-build views > "$logs/top-build.status" &
@@ -32,19 +32,19 @@ wait $stage_job || failed+=(stage-signoff)
 wait $top_job || failed+=(top-build)
 cat "$logs/stage-signoff.status" "$logs/top-build.status"
 
-# Sign off the top while the own checks run
-part top-signoff signoff-top SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-signoff.status" &
+# Sign off the delivered top, after its ECO, while the own checks run
+part top-eco-signoff signoff-top-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-eco-signoff.status" &
 top_job=$!
 part own-checks own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v \
     > "$logs/own-checks.status" &
 own_job=$!
 wait $own_job || failed+=(own-checks)
-part top-vt-share vt-share VT_NETLIST=build/top/final.v || failed+=(top-vt-share)
-wait $top_job || failed+=(top-signoff)
-cat "$logs/own-checks.status" "$logs/top-signoff.status"
+part top-vt-share vt-share VT_NETLIST=build/top_eco/final.v || failed+=(top-vt-share)
+wait $top_job || failed+=(top-eco-signoff)
+cat "$logs/own-checks.status" "$logs/top-eco-signoff.status"
 
 # Show the verdicts
-grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/top-signoff.log"
+grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/top-eco-signoff.log"
 echo "signoff: took $(( (SECONDS - start) / 60 )) min"
 if [ ${#failed[@]} -gt 0 ]; then
     echo "signoff: failed: ${failed[*]}"
