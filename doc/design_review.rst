@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. Each row gives
 a case that fails under the plan as first written, how serious it is, the fix
 now in the plan or the reason for none, and the test or run that covers it.
 The rows R2-1 to R2-3 come from a second reading of the plan, after the
-register port and the resets had been worked out in detail.
+register port and the resets had been worked out in detail. Row ECO-1 comes
+from the kit's deck on the top of release 1.0 and is fixed by an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,18 @@ register port and the resets had been worked out in detail.
        that a header sampled while ``op_ready`` is 0 is ignored and that a
        packet started at the first edge with ``op_ready`` 1 is processed
        whole
+   * - ECO-1
+     - The kit's deck, run on the whole merged top of release 1.0, marks
+       M9.S.8 at the west and east die edges. The grid generator's channel
+       straps there are 0.8 um wide and 0.56 um apart, where the deck wants
+       1.0 um between any two long M9 shapes. Sign-off counts the rule among
+       the kit's own blocks' markers, so the release passed, but a full-chip
+       deck marks both places.
+     - minor
+     - Metal-only ECO on the released top (``eco/``). Each channel strap
+       keeps its outer edge and becomes 0.57 um wide, 1.02 um from the
+       other, with its V8 vias trimmed to fit. Every cell and every layer
+       below V8 stays as released.
+     - the kit's deck on M8, V8 and M9 of the whole merged top before and
+       after the ECO, and the clean ``make signoff`` run of release 1.1 with
+       the ECO's own sign-off configuration (``runs/signoff-3.rst``)

@@ -902,6 +902,16 @@ grid let its stacks take the whole crossing; sign-off's drc in the clean
 ``make signoff`` run found 623 M6.W.2, 933 M7.W.2 and 106 V7.M7.EN.1
 markers at them (runs/signoff-1.rst).
 
+No regular M9 strap crosses the 3.94 um channel between each die edge and
+the outer partitions, so the grid generator repairs each channel with two
+0.8 um straps of its own. It spaces them 0.56 um apart, as the technology
+LEF allows, but the kit's deck wants 1.0 um between any two long M9 shapes
+(M9.S.8). Release 1.1 corrects both pairs by a metal-only ECO on the
+released top (``eco/``): each strap keeps its outer edge and becomes 0.57 um
+wide, 1.02 um from the other. The grid step is left as released. A later
+rebuild of the top's grid folds the change in, by drawing the channel straps
+in the grid step with that spacing, and the ECO is then dropped.
+
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
 add, it is split as 1.5% in the partition and 1.5% at the top. Each macro is
 taken at 2.5 mW, as if read every cycle, which places 20 mW at the macro
