@@ -273,13 +273,15 @@ steps that make each view, and what reads each view back, are given below.
      - ``make stage-views``
      - flat timing, which reads them under every copy
    * - ``adf_top.gds``
-     - the layout of ``adf_top``, merged with the eight partition layouts
-     - ``make top-final``
-     - the top's lvs and drc in sign-off
+     - the layout of ``adf_top`` after the die-edge strap ECO, merged with
+       the eight partition layouts
+     - ``make top-eco``, on the routed top of ``make top-final``
+     - the lvs and drc of the ECO's sign-off
    * - ``adf_top.v``, ``adf_top.spef``
-     - the routed netlist of ``adf_top`` and its parasitics
-     - ``make top-final``
-     - flat timing and the top's scan shift
+     - the routed netlist of ``adf_top``, which the ECO leaves as released,
+       and the parasitics extracted after the ECO
+     - ``make top-eco``
+     - flat timing after the ECO and the top's scan shift
    * - ``adf_stage.sdc``, ``adf_top.sdc``
      - the constraints of each level, for ``func`` and ``shift`` (the mode is
        chosen by the ``ADF_MODE`` variable)

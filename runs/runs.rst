@@ -291,3 +291,13 @@ gives its commands, its failing paths or report lines and what followed.
      - \-
      - \-
      - signoff-2
+   * - top, die-edge strap ECO
+     - top
+     - ECO on the routed top, partial sign-off
+     - +29.0 (flat)
+     - 0
+     - +8.1 (flat)
+     - \-
+     - kit deck on M8, V8 and M9: 2 before, 0 after
+     - 4,022
+     - eco-1
