@@ -233,6 +233,86 @@ fits that window; the rounds put a delay cell (HB2xp67 or HB3xp67, in LVT or
 SLVT) in place of the top's input buffer in front of each short address pin.
 
 
+What the kit's deck marks
+-------------------------
+
+Sign-off runs the kit's KLayout deck and fails on any rule that the kit's own
+blocks never break. The rules that they do break are counted but not judged,
+and a deck run on your full chip will mark them in this design too. The table
+lists what the deck marks on the delivered partition and top (after the
+die-edge strap ECO of release 1.1). Counts are flat, so the top's count holds
+its eight partition copies. Rules on M4 to M9 were counted on the whole
+layouts. The rules inside library cells were seen on clips of the top and are
+given per cell, because the whole deck on either layout runs for hours
+(runs/deck-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 30 36
+
+   * - Rule
+     - ``adf_stage``
+     - ``adf_top``
+     - Place
+     - Cause
+   * - M4.S.5, M5.S.5
+     - 5,210, 1,556
+     - 45,300, 14,056
+     - signal wire ends and via pads on M4 and M5, in every region
+     - Neighbouring tracks are 24 nm apart, inside the rule's 25 nm window,
+       so every end that overlaps its neighbour by less than 44 nm is
+       marked.
+   * - M4.S.3, M4.S.4
+     - 49, 33
+     - 483, 289
+     - M4 pads of the grid's M2 to M5 via stacks beside signal ends
+     - A signal end on the next track stands under 40 nm from a stack pad.
+   * - V4.M5.AUX.2
+     - 23,516
+     - 225,638
+     - both cuts of every M4 to M5 grid via, also those on the macros' M4
+       supply pins
+     - The rule wants a V4 cut as wide as its M5 strap.
+   * - V5.M6.AUX.2
+     - 28,733
+     - 274,272
+     - every signal V5 and the grid's M5 to M6 vias
+     - The rule tests the vertical edges of M6, which is a horizontal layer,
+       so no V5 under M6 meets it.
+   * - V6.M7.AUX.2
+     - 0
+     - 47,520
+     - inner cut columns of the top's M6 to M7 stack arrays over the
+       partitions and in the spine
+     - Only the outer columns touch the edges of the M7 landing.
+   * - V7.M8.AUX.2
+     - 0
+     - 90,978
+     - every cut of the top's M7 to M8 stack arrays
+     - Wide landings on a horizontal M8, as for V5.M6.AUX.2.
+   * - V2.M3.AUX.2
+     - one for each grid via from M2 to M3
+     - one for each grid via from M2 to M3
+     - the middle cut of each M2 to M3 grid via
+     - The 18 nm cut does not span the 90 nm M3 pad.
+   * - M1.S.2, LIG.S.4-5, V1.S.4, V0.S.1
+     - one for each instance of the cells named
+     - one for each instance of the cells named
+     - inside the library's scan flops (SDFHx1), flops (DFFHQNx1, x2) and
+       ICGx8DC clock gates
+     - The library cells' own shapes meet corner to corner under the
+       rule.
+   * - M9.S.8
+     - 0
+     - 0 (2 in release 1.0)
+     - the top's M9 channel straps at the west and east die edges
+     - Fixed by the ECO of release 1.1, which spaces each pair 1.02 um apart.
+
+Nothing is marked on the pins of ``fakeram_256x64``. The macro is an empty
+cell in both streams, so the deck sees neither its pins nor its contents, and
+its own layout must be checked where it is merged.
+
+
 Hand-off views
 --------------
 

@@ -301,3 +301,13 @@ gives its commands, its failing paths or report lines and what followed.
      - kit deck on M8, V8 and M9: 2 before, 0 after
      - 4,022
      - eco-1
+   * - partition and top, kit's deck on the delivered layouts
+     - both
+     - release 1.0 streams
+     - \-
+     - \-
+     - \-
+     - \-
+     - kit deck, M4 to M9: partition 59,097 and top 698,538 markers, all in rules that stock blocks break
+     - \-
+     - deck-1
