@@ -311,3 +311,33 @@ gives its commands, its failing paths or report lines and what followed.
      - kit deck, M4 to M9: partition 59,097 and top 698,538 markers, all in rules that stock blocks break
      - \-
      - deck-1
+   * - partition, third clean make signoff
+     - partition
+     - sign-off, PASS
+     - +50.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 5,698
+     - signoff-3
+   * - top after the ECO, third clean make signoff
+     - top
+     - sign-off, PASS
+     - +40.3
+     - 0
+     - +6.4
+     - 0
+     - 0 (drc, sampled)
+     - 4,022
+     - signoff-3
+   * - flat after the ECO, third clean make signoff
+     - both
+     - flat timing
+     - +29.0
+     - 0
+     - +8.1
+     - \-
+     - \-
+     - \-
+     - signoff-3

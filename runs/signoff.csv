@@ -37,3 +37,22 @@ adf_top,setup_slack_ns,0.04029
 adf_top,synth_cells,9386
 adf_top,timed_endpoints,38399
 adf_top,wire_length_um,676752
+adf_top_eco,bench_cycles,21594
+adf_top_eco,bench_headers_per_cycle,1
+adf_top_eco,bench_operand_latency_cycles,3
+adf_top_eco,bench_reg_ack_latency_idle_edges,6
+adf_top_eco,bench_workload_from_ns,18114.6
+adf_top_eco,bench_workload_to_ns,19182.6
+adf_top_eco,cell_area_um2,4021.88
+adf_top_eco,core_area_um2,192765
+adf_top_eco,die_area_um2,193079
+adf_top_eco,excepted_endpoints,227
+adf_top_eco,exceptions,6
+adf_top_eco,hold_slack_ns,0.006393
+adf_top_eco,max_delays_ns,0.889
+adf_top_eco,period_ns,0.889
+adf_top_eco,power_mw,335.78
+adf_top_eco,setup_slack_ns,0.04029
+adf_top_eco,synth_cells,9386
+adf_top_eco,timed_endpoints,38399
+adf_top_eco,wire_length_um,676752
