@@ -58,7 +58,7 @@ power                                  38.2 mW           335.8 mW
 cell area                              5,698.16 um²      4,021.88 um²
 cells placed                           37,962            26,640
 drc markers judged                     0                 0
-drc markers, stock blocks' rules      23,487            187,605
+drc markers, stock blocks' rules       23,487             187,605
 frozen                                 not applicable    26 of 26 pass
 cells added, removed, resized, moved   \-                0, 0, 0, 0
 nets rerouted                          \-                2 (at most 2)
