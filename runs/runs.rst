@@ -341,3 +341,13 @@ gives its commands, its failing paths or report lines and what followed.
      - \-
      - \-
      - signoff-3
+   * - release 1.1, ``--release`` at both levels
+     - partition, top after the ECO
+     - sign-off, PASS
+     - +50.7, +40.3
+     - 0
+     - +12.4, +6.4
+     - 0
+     - 0 (drc, sampled)
+     - 5,698, 4,022
+     - release-1.1
