@@ -386,6 +386,9 @@ the header's profile holds for field f. The field is valid when the enable is
    * - 32 + g, for 0 ≤ g < F
      - upstream field g, ``fwd_in_data`` field g
      - ``fwd_in_valid[g]`` sampled at edge n + 2, and chain start 0
+   * - 31 (from release 1.2)
+     - constant zero, all ``FIELD_W`` bits 0
+     - always, whatever ``addr_chain_start`` is
    * - any other code
      - none
      - never
@@ -404,6 +407,15 @@ the last reset.
 
 Local field i lies in RAM word ⌊i × ``FIELD_W`` / 64⌋. At 16 bits a select
 code of 0 to 15 picks one quarter of a 64-bit macro word.
+
+Code 31 is release 1.2's change. It lies between the last local code (15 at
+16 bits) and the first upstream code at every accepted width, so no port,
+register address or latency changes. An action unit that needs a cleared,
+valid field selects it instead of spending a local field of the entry on
+zeros. With a header and the enable at 1, a code-31 field is valid and loads
+all-zero data at edge n + 3 on both outputs, so a field that last held other
+data reads 0 afterwards. Without a header, field f passes upstream field f on
+whatever its code is, as for every other code.
 
 
 Latencies
