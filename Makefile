@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include tests/checks.mk
 -include eco/eco.mk
+include eco/stage_eco.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
