@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include eco/eco.mk
 include eco/stage_eco.mk
+include eco/code31/checks.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
