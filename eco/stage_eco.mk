@@ -6,7 +6,7 @@ STAGE_ECO_RTL_PATCH := eco/code31/rtl.patch
 STAGE_ECO_TEST_PATCH := eco/code31/test.patch
 
 # copy the released sources and apply the change to the copy
-$(STAGE_ECO_SRC)/rtl.done: $(RTL) $(STAGE_ECO_RTL_PATCH)
+$(STAGE_ECO_SRC)/rtl.done: $(wildcard rtl/*.v rtl/*.vh) $(STAGE_ECO_RTL_PATCH)
 	@rm -rf $(STAGE_ECO_SRC)/rtl && mkdir -p $(STAGE_ECO_SRC)
 	@cp -r rtl $(STAGE_ECO_SRC)/rtl
 	@cd $(STAGE_ECO_SRC) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(STAGE_ECO_RTL_PATCH)
@@ -20,3 +20,79 @@ $(STAGE_ECO_SRC)/test.done: model/adf_model.sv tb/adf_tb.sv tb/plusargs.txt tb/w
 
 .PHONY: stage-eco-src
 stage-eco-src: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done
+
+# Synthesize the patched copy with the released script and constraints
+STAGE_ECO_SYN := $(STAGE_ECO_DIR)/syn
+$(STAGE_ECO_SYN)/synth.v: $(STAGE_ECO_SRC)/rtl.done $(SYNTH_SCRIPT) constraints/adf_stage.sdc
+	@mkdir -p $(STAGE_ECO_SYN)
+	@echo "stage eco: synthesis of the patched copy"
+	@cd $(STAGE_ECO_SRC) && $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) -top adf_stage -out $(CURDIR)/$(STAGE_ECO_SYN) \
+		-sdc $(CURDIR)/constraints/adf_stage.sdc > $(CURDIR)/$(STAGE_ECO_SYN)/synth.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(STAGE_ECO_SYN)/synth.log; false)
+
+# Derive the patch: the cones of the changed and new registers and of the field clock gates' enables
+$(STAGE_ECO_DIR)/patch.tcl: eco/stage_patch.py $(STAGE_ECO_SYN)/synth.v build/syn/adf_stage/synth.v
+	@$(PYTHON_EXE) eco/stage_patch.py --released build/syn/adf_stage/registers.tsv \
+		--patched $(STAGE_ECO_SYN)/registers.tsv --netlist $(STAGE_ECO_SYN)/synth.v --out $@ \
+		> $(STAGE_ECO_DIR)/patch.log 2>&1 || (cat $(STAGE_ECO_DIR)/patch.log; rm -f $@; false)
+	@grep '^stage patch:' $(STAGE_ECO_DIR)/patch.log
+
+# run one ECO step on the database of the step before
+STAGE_ECO_ENV = $(STAGE_ENV) STAGE_DIR=$(STAGE_ECO_DIR) START_DB=$(STAGE_DIR)/final.odb \
+	PATCH=$(STAGE_ECO_DIR)/patch.tcl CHAINS=$(STAGE_DIR)/scan_chains.txt
+define stage_eco_step
+$(STAGE_ECO_DIR)/$(1).odb: eco/stage_$(1).tcl $(2) $(STAGE_COMMON)
+	@echo "stage eco: $(1)"
+	@rm -f $$@
+	@$(STAGE_ECO_ENV) $(PNR) eco/stage_$(1).tcl > $(STAGE_ECO_DIR)/$(1).log 2>&1 && test -f $$@ \
+		|| (tail -30 $(STAGE_ECO_DIR)/$(1).log; rm -f $$@; false)
+	@grep '^stage eco:' $(STAGE_ECO_DIR)/$(1).log
+endef
+
+$(eval $(call stage_eco_step,1_patch,$(STAGE_DIR)/final.odb $(STAGE_ECO_DIR)/patch.tcl))
+$(eval $(call stage_eco_step,2_place,$(STAGE_ECO_DIR)/1_patch.odb))
+$(eval $(call stage_eco_step,3_scan,$(STAGE_ECO_DIR)/2_place.odb $(STAGE_DIR)/scan_chains.txt flow/common/scan.tcl))
+$(eval $(call stage_eco_step,4_repair,$(STAGE_ECO_DIR)/3_scan.odb $(STAGE_SDC)))
+$(eval $(call stage_eco_step,5_route,$(STAGE_ECO_DIR)/4_repair.odb $(STAGE_SDC) $(STAGE_REPORTS)))
+
+# fill, check and write the patched partition, then stream it
+$(STAGE_ECO_DIR)/final.odb: eco/stage_6_final.tcl $(STAGE_ECO_DIR)/5_route.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
+	@echo "stage eco: 6_final"
+	@rm -f $@
+	@$(STAGE_ECO_ENV) $(PNR) eco/stage_6_final.tcl > $(STAGE_ECO_DIR)/6_final.log 2>&1 && test -f $@ \
+		|| (tail -30 $(STAGE_ECO_DIR)/6_final.log; rm -f $@; false)
+
+$(STAGE_ECO_DIR)/final.gds: flow/14_gds.py flow/common/stream.py $(STAGE_ECO_DIR)/final.odb
+	@echo "stage eco: stream"
+	@rm -f $@
+	@$(STAGE_ENV) STAGE_DIR=$(STAGE_ECO_DIR) $(KLAYOUT) -zz -r flow/14_gds.py > $(STAGE_ECO_DIR)/14_gds.log 2>&1 \
+		&& test -f $@ || (tail -10 $(STAGE_ECO_DIR)/14_gds.log; false)
+
+# write the patched partition's views into a folder of their own, each corner in a session of its own
+STAGE_ECO_VIEWS ?= build/views_eco
+STAGE_ECO_VIEWS_ENV = $(STAGE_ENV) STAGE_DIR=$(STAGE_ECO_DIR) VIEWS_DIR=$(STAGE_ECO_VIEWS)
+$(STAGE_ECO_VIEWS)/adf_stage.lef: flow/views.tcl $(STAGE_ECO_DIR)/final.odb $(STAGE_SDC) $(STAGE_COMMON)
+	@mkdir -p $(STAGE_ECO_VIEWS)
+	@echo "stage eco views: abstract"
+	@$(STAGE_ECO_VIEWS_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(STAGE_ECO_VIEWS)/abstract.log 2>&1 \
+		|| (tail -20 $(STAGE_ECO_VIEWS)/abstract.log; false)
+
+$(STAGE_ECO_VIEWS)/adf_stage_%.lib: flow/views.tcl $(STAGE_ECO_DIR)/final.odb $(STAGE_SDC) $(STAGE_COMMON)
+	@mkdir -p $(STAGE_ECO_VIEWS)
+	@echo "stage eco views: $*"
+	@$(STAGE_ECO_VIEWS_ENV) VIEW=$* $(PNR) flow/views.tcl > $(STAGE_ECO_VIEWS)/$*.log 2>&1 \
+		|| (tail -20 $(STAGE_ECO_VIEWS)/$*.log; false)
+
+.PHONY: stage-eco stage-eco-views
+stage-eco: $(STAGE_ECO_DIR)/final.gds
+stage-eco-views: $(STAGE_ECO_VIEWS)/adf_stage.lef $(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast)
+
+# write the frozen table from the ECO's cell records and require the committed one to equal it
+STAGE_ECO_RECORDS := $(foreach step,patch place repair route,$(STAGE_ECO_DIR)/cells_$(step).txt)
+.PHONY: stage-eco-frozen
+stage-eco-frozen: eco/stage_frozen.py $(STAGE_ECO_DIR)/final.odb
+	@$(PYTHON_EXE) eco/stage_frozen.py --records $(STAGE_ECO_RECORDS) --out $(STAGE_ECO_DIR)/frozen.toml
+	@cmp -s $(STAGE_ECO_DIR)/frozen.toml signoff/adf_stage_eco.frozen.toml \
+		|| (echo "stage eco: signoff/adf_stage_eco.frozen.toml differs from the ECO's records"; \
+		diff $(STAGE_ECO_DIR)/frozen.toml signoff/adf_stage_eco.frozen.toml | head -10; false)
+	@echo "stage eco: the committed frozen table equals the ECO's records"
