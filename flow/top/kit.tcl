@@ -25,9 +25,7 @@ proc read_slow_liberty {} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
   }
-  if {[info exists ::env(STAGE_LIB)] && [file exists $::env(STAGE_LIB)]} {
-    read_liberty $::env(STAGE_LIB)
-  }
+  read_liberty $::env(STAGE_LIB)
 }
 
 # read one corner's cell views (SS or FF) and the partition's view of that corner into a named corner
