@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "com
 import stream
 
 platform = os.environ["PLATFORM_DIR"]
-stage_dir = os.environ.get("STAGE_DIR", "build/stage")
+stage_dir = os.environ["STAGE_DIR"]
 def_file = os.path.join(stage_dir, "final.def")
 gds_file = os.path.join(stage_dir, "final.gds")
 lef_files = stream.platform_lefs(platform) + [os.path.join(platform, "lef", "fakeram_256x64.lef")]

@@ -6,10 +6,7 @@ set_thread_count 4
 set ::ADF_SCAN_SETUP 1
 # Repair the clk inputs for the top's clock variation as well
 set ::ADF_INPUT_HOLD_ALLOWANCE 20
-set stage_dir build/stage
-if {[info exists ::env(STAGE_DIR)]} {
-  set stage_dir $::env(STAGE_DIR)
-}
+set stage_dir $::env(STAGE_DIR)
 
 # floorplan
 set target_utilization 0.48

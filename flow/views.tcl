@@ -5,10 +5,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../scripts/flat/outside.tcl
 
 set view $::env(VIEW)
-set views_dir build/views
-if {[info exists ::env(VIEWS_DIR)]} {
-  set views_dir $::env(VIEWS_DIR)
-}
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # Each timing view is written in a session that holds its one corner. With

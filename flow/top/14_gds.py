@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import stream
 
 platform = os.environ["PLATFORM_DIR"]
-top_dir = os.environ.get("TOP_DIR", "build/top")
+top_dir = os.environ["TOP_DIR"]
 # The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
 stage_lef = os.path.abspath(os.environ["STAGE_LEF"])
 stage_gds = os.path.abspath(os.environ["STAGE_GDS"])
