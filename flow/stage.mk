@@ -30,6 +30,7 @@ $(eval $(call stage_step,6_scan_swap,$(STAGE_DIR)/5_taps.odb flow/common/scan.tc
 $(eval $(call stage_step,7_place,$(STAGE_DIR)/6_scan_swap.odb $(STAGE_SDC)))
 $(eval $(call stage_step,8_scan_stitch,$(STAGE_DIR)/7_place.odb flow/common/scan.tcl))
 $(eval $(call stage_step,9_repair,$(STAGE_DIR)/8_scan_stitch.odb $(STAGE_SDC)))
+$(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/8_scan_stitch.odb
 
 .PHONY: stage-floorplan stage-place stage-check stage-check-cases
 STAGE_STEPS = 1_floorplan 2_macros 3_pins 4_grid 5_taps 6_scan_swap 7_place 8_scan_stitch 9_repair
@@ -39,7 +40,7 @@ stage-place: $(patsubst %,$(STAGE_DIR)/%.png,$(STAGE_STEPS))
 # hold the placed stage to its floorplan and scan targets
 stage_check = $(STAGE_ENV) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def DEF=$(1) CHAINS=$(2) \
 	$(OPENROAD) scripts/check_floorplan.tcl
-stage-check: $(STAGE_DIR)/9_repair.odb
+stage-check: $(STAGE_DIR)/9_repair.odb $(STAGE_DIR)/scan_chains.txt
 	@$(call stage_check,$(STAGE_DIR)/9_repair.def,$(STAGE_DIR)/scan_chains.txt) \
 		> $(STAGE_DIR)/check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|checks failed' $(STAGE_DIR)/check.log; exit $$status
 
@@ -52,7 +53,7 @@ define stage_case
 		else echo "case $(1): the check did not fail"; exit 1; fi
 endef
 
-stage-check-cases: $(STAGE_DIR)/9_repair.odb
+stage-check-cases: $(STAGE_DIR)/9_repair.odb $(STAGE_DIR)/scan_chains.txt
 	@mkdir -p $(STAGE_DIR)/cases
 	@sed -f tests/cases/pin_on_outer_edge.sed $(STAGE_DIR)/9_repair.def > $(STAGE_DIR)/cases/pin_on_outer_edge.def
 	$(call stage_case,pin_on_outer_edge,pin_sides,$(STAGE_DIR)/cases/pin_on_outer_edge.def,$(STAGE_DIR)/scan_chains.txt)
@@ -108,6 +109,7 @@ KLAYOUT ?= klayout
 $(STAGE_DIR)/final.odb: flow/13_final.tcl $(STAGE_DIR)/12_route.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
 	@echo "stage 13_final"
 	@$(STAGE_ENV) $(PNR) flow/13_final.tcl > $(STAGE_DIR)/13_final.log 2>&1 || (tail -30 $(STAGE_DIR)/13_final.log; false)
+$(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/final.odb
 
 $(STAGE_DIR)/final.gds: flow/14_gds.py flow/common/stream.py $(STAGE_DIR)/final.odb
 	@echo "stage 14_gds"
@@ -120,11 +122,13 @@ $(VIEWS_DIR)/adf_stage.lef: flow/views.tcl $(STAGE_DIR)/final.odb $(STAGE_SDC) $
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: abstract"
 	@$(VIEWS_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/abstract.log; false)
+$(VIEWS_DIR)/adf_stage.v $(VIEWS_DIR)/adf_stage.spef: $(VIEWS_DIR)/adf_stage.lef
 
 $(VIEWS_DIR)/adf_stage_%.lib: flow/views.tcl $(STAGE_DIR)/final.odb $(STAGE_SDC) $(STAGE_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $*"
 	@$(VIEWS_ENV) VIEW=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; false)
+$(patsubst %,$(VIEWS_DIR)/adf_stage_%.latency,slow typical fast): $(VIEWS_DIR)/adf_stage_%.latency: $(VIEWS_DIR)/adf_stage_%.lib
 
 .PHONY: stage-route stage-final stage-views
 stage-route: $(STAGE_DIR)/12_route.png
