@@ -4,7 +4,7 @@ ECO_DIR ?= build/top_eco
 ECO_START ?= $(TOP_DIR)/final.odb
 
 # redraw the edge straps on the routed top
-$(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_COMMON)
+$(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_DIR)/final.v $(TOP_STAGE_FAST_LIB) $(TOP_COMMON)
 	@mkdir -p $(ECO_DIR)
 	@echo "top eco: edge straps"
 	@rm -f $@
@@ -14,9 +14,10 @@ $(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_COMMON)
 	@grep '^edge straps:' $(ECO_DIR)/edge_straps.log
 	@cmp -s $(ECO_DIR)/final.v $(TOP_DIR)/final.v || (echo "top eco: the netlist differs from the released one"; \
 		rm -f $@; false)
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 
 # stream the changed top with the partition's layout
-$(ECO_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(ECO_DIR)/final.odb $(TOP_STAGE_GDS)
+$(ECO_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(ECO_DIR)/final.odb $(TOP_STAGE_GDS) $(TOP_STAGE_LEF)
 	@echo "top eco: stream"
 	@rm -f $@
 	@$(TOP_ENV) TOP_DIR=$(ECO_DIR) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py \

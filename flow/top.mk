@@ -10,7 +10,8 @@ TOP_STAGE_FAST_LIB ?= build/views/adf_stage_fast.lib
 TOP_STAGE_SDC ?= constraints/adf_stage.sdc
 TOP_STAGE_GDS ?= build/stage/final.gds
 TOP_STAGE_CHAINS ?= build/stage/scan_chains.txt
-TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl
+TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl $(TOP_STAGE_LEF) $(TOP_STAGE_LIB)
+TOP_STAGE_LATENCY = $(TOP_STAGE_LIB:.lib=.latency) $(TOP_STAGE_FAST_LIB:.lib=.latency)
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) STAGE_SDC=$(TOP_STAGE_SDC) \
 	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) STAGE_CHAINS=$(TOP_STAGE_CHAINS) QT_QPA_PLATFORM=offscreen
 
@@ -27,7 +28,7 @@ $(TOP_DIR)/$(1).odb: flow/top/$(1).tcl $(2) $(TOP_COMMON)
 endef
 
 # draw a step from its DEF
-$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb scripts/top_picture.tcl
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb scripts/top_picture.tcl $(TOP_STAGE_LEF)
 	@$(TOP_ENV) DEF=$(TOP_DIR)/$*.def PNG=$(abspath $@) $(OPENROAD) -exit -no_init scripts/top_picture.tcl \
 		> $(TOP_DIR)/$*.picture.log 2>&1 || (tail -5 $(TOP_DIR)/$*.picture.log; false)
 
@@ -52,12 +53,12 @@ TOP_CHECK_DEF ?= $(TOP_DIR)/9_scan_stitch.def
 top_check = $(TOP_ENV) DEF=$(1) $(OPENROAD) -exit -no_init scripts/top_check_floorplan.tcl
 
 .PHONY: top-check top-check-cases
-top-check: $(TOP_DIR)/9_scan_stitch.odb
+top-check: $(TOP_DIR)/9_scan_stitch.odb $(TOP_STAGE_LEF)
 	@$(call top_check,$(TOP_CHECK_DEF)) > $(TOP_DIR)/check.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL)|checks failed' $(TOP_DIR)/check.log; exit $$status
 
 # run the check on a bad floorplan and require it to fail on exactly those faults
-top-check-cases: $(TOP_DIR)/4_grid.odb
+top-check-cases: $(TOP_DIR)/4_grid.odb $(TOP_STAGE_LEF)
 	@mkdir -p $(TOP_DIR)/cases
 	@awk -f tests/cases/top_bad_floorplan.awk $(TOP_DIR)/4_grid.def > $(TOP_DIR)/cases/top_bad_floorplan.def
 	@echo "case top_bad_floorplan: expecting FAIL orientation, channels, pin_layers"
@@ -72,25 +73,26 @@ top-check-cases: $(TOP_DIR)/4_grid.odb
 # Top flow from the clock tree on
 TOP_CLOCK_SCRIPTS = scripts/clock/arrivals.tcl scripts/top_port_slack.tcl
 TOP_REPORTS = flow/common/reports.tcl $(TOP_CLOCK_SCRIPTS)
-$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) \
+$(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_STAGE_LATENCY) $(TOP_REPORTS) \
 	flow/top/budgets.tcl scripts/flat/outside.tcl scripts/flat/port_paths.tcl $(TOP_STAGE_SDC)))
 
 .PHONY: top-cts top-groute
 top-cts: $(TOP_DIR)/10_cts.png
-$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_REPORTS)))
+$(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
 top-groute: $(TOP_DIR)/11_groute.png
-$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_REPORTS)))
+$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
 
 # fill, check and write the final layout, netlist and parasitics
-$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_eco.odb $(TOP_SDC) $(TOP_REPORTS) $(TOP_COMMON)
+$(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_eco.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) $(TOP_COMMON)
 	@echo "top 13_final"
 	@rm -f $@
 	@$(TOP_ENV) $(PNR) flow/top/13_final.tcl > $(TOP_DIR)/13_final.log 2>&1 && test -f $@ \
 		|| (tail -30 $(TOP_DIR)/13_final.log; false)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
 # stream the top with the partition's layout
 KLAYOUT ?= klayout
-$(TOP_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS)
+$(TOP_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(TOP_DIR)/final.odb $(TOP_STAGE_GDS) $(TOP_STAGE_LEF)
 	@echo "top 14_gds"
 	@rm -f $@
 	@$(TOP_ENV) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py > $(TOP_DIR)/14_gds.log 2>&1 && test -f $@ \
@@ -104,7 +106,7 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 FLAT_DIR ?= build/flat
 TOP_STAGE_NETLIST ?= build/stage/final.v
 TOP_STAGE_SPEF ?= build/views/adf_stage.spef
-FLAT_INPUTS = $(TOP_DIR)/final.odb $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_SDC) $(TOP_STAGE_SDC) \
+FLAT_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_SDC) $(TOP_STAGE_SDC) \
 	scripts/flat/flat_design.tcl scripts/flat/port_paths.tcl scripts/clock/arrivals.tcl
 flat_env = PLATFORM_DIR=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_DIR)/final.v STAGE_NETLIST=$(TOP_STAGE_NETLIST) \
 	TOP_SPEF=$(1) STAGE_SPEF=$(TOP_STAGE_SPEF) TOP_SDC=$(2) STAGE_SDC=$(TOP_STAGE_SDC)
@@ -187,7 +189,7 @@ TOP_ECO_MARGIN ?= 2
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_route.odb scripts/top_budget_rounds.sh scripts/flat/budget_eco.tcl \
 		flow/top/budget_eco.tcl flow/top/budgets.tcl flow/top/13_final.tcl scripts/flat/outside.tcl \
 		scripts/flat/flat_design.tcl $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_STAGE_SDC) $(TOP_SDC) \
-		$(TOP_REPORTS) $(TOP_COMMON)
+		$(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) $(TOP_COMMON)
 	@echo "top 12_eco"
 	@rm -f $@
 	@$(TOP_ENV) $(call flat_env,,$(TOP_SDC)) PNR="$(PNR)" TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
