@@ -4,7 +4,7 @@
 
 # Require a supply strap and an oversized supply pad on M7 to fail the top's floorplan check
 top-check-cases: top-check-m7-case
-top-check-m7-case: $(TOP_DIR)/4_grid.odb tests/cases/top_m7_supply.awk scripts/top_check_floorplan.tcl
+top-check-m7-case: $(TOP_DIR)/4_grid.odb $(TOP_STAGE_LEF) tests/cases/top_m7_supply.awk scripts/top_check_floorplan.tcl
 	@mkdir -p $(TOP_DIR)/cases
 	@awk -f tests/cases/top_m7_supply.awk $(TOP_DIR)/4_grid.def > $(TOP_DIR)/cases/top_m7_supply.def
 	@echo "case top_m7_supply: expecting FAIL m7_supply on a VDD strap and a VSS pad"
@@ -58,11 +58,11 @@ $(SCAN_CELL_DIR)/models.done:
 	done
 	@touch $@
 
-scan-shift: $(SCAN_CELL_DIR)/models.done $(SCAN_NETLIST)
+scan-shift: $(SCAN_CELL_DIR)/models.done $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 	@$(SCAN_RUN) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_TOP) $(SCAN_DIR) $(SCAN_MORE)
 
 # Require swapped scan inputs, an open scan input and a chain ending on a synchronizer first stage to fail
-scan-shift-cases: $(SCAN_CELL_DIR)/models.done $(SCAN_CASE_NETLIST)
+scan-shift-cases: $(SCAN_CELL_DIR)/models.done $(SCAN_CASE_NETLIST) $(SCAN_CHAIN_FILE)
 	@mkdir -p $(SCAN_DIR)/cases
 	@sed -f tests/cases/scan_in_swapped.sed $(SCAN_CASE_NETLIST) > $(SCAN_DIR)/cases/scan_in_swapped.v
 	@awk -f tests/cases/scan_chain_broken.awk $(SCAN_CASE_NETLIST) > $(SCAN_DIR)/cases/scan_chain_broken.v
@@ -90,11 +90,11 @@ TOP_SCAN_CHAIN_FILE := build/top/scan_chains.txt
 TOP_SCAN_MORE := build/stage/final.v
 TOP_SCAN_DIR := build/scan/adf_top
 
-scan-shift-top: $(SCAN_CELL_DIR)/models.done
+scan-shift-top: $(SCAN_CELL_DIR)/models.done $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN_FILE) $(TOP_SCAN_MORE)
 	@$(SCAN_RUN) $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN_FILE) adf_top $(TOP_SCAN_DIR) $(TOP_SCAN_MORE)
 
 # Require swapped top scan inputs to fail
-scan-shift-top-cases: $(SCAN_CELL_DIR)/models.done
+scan-shift-top-cases: $(SCAN_CELL_DIR)/models.done $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN_FILE) $(TOP_SCAN_MORE)
 	@mkdir -p $(TOP_SCAN_DIR)/cases
 	@sed -f tests/cases/top_scan_in_swapped.sed $(TOP_SCAN_NETLIST) > $(TOP_SCAN_DIR)/cases/top_scan_in_swapped.v
 	@echo "case top_scan_in_swapped: expecting chains to shift wrongly"
@@ -109,11 +109,11 @@ scan-shift-top-cases: $(SCAN_CELL_DIR)/models.done
 VT_NETLIST ?= build/stage/9_repair.v
 VT_SLVT_LIMIT := 25
 
-vt-share:
+vt-share: $(VT_NETLIST)
 	@tclsh scripts/vt/share.tcl $(VT_NETLIST) $(VT_SLVT_LIMIT)
 
 # Require a netlist with too many SLVT cells to fail
-vt-share-cases:
+vt-share-cases: $(VT_NETLIST)
 	@mkdir -p build/vt/cases
 	@sed -f tests/cases/slvt_heavy.sed $(VT_NETLIST) > build/vt/cases/slvt_heavy.v
 	@echo "case slvt_heavy: expecting the SLVT share to fail"
