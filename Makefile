@@ -3,10 +3,10 @@
 .DEFAULT_GOAL := lint
 
 include tools/tools.mk
--include flow/stage.mk
--include flow/top.mk
--include tests/checks.mk
--include eco/eco.mk
+include flow/stage.mk
+include flow/top.mk
+include tests/checks.mk
+include eco/eco.mk
 include eco/stage_eco.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
@@ -70,7 +70,8 @@ bench-widths:
 # Hand-off views of both levels
 HANDOFF := build/handoff
 .PHONY: views
-views: stage-views top-eco
+views: stage-views top-eco $(STAGE_DIR)/final.gds $(VIEWS_DIR)/adf_stage.v $(VIEWS_DIR)/adf_stage.spef \
+		$(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	@mkdir -p $(HANDOFF)
 	cp build/views/adf_stage.lef build/views/adf_stage_slow.lib build/views/adf_stage_typical.lib \
 		build/views/adf_stage_fast.lib build/views/adf_stage.v build/views/adf_stage.spef $(HANDOFF)/
