@@ -126,7 +126,7 @@ in 842 s.
 | `make stage-place` | the partition from floorplan to detailed placement |
 | `make stage-final stage-views` | the routed partition, its stream and its abstract and timing views |
 | `make top-place` | the top from floorplan to detailed placement on the partition's views |
-| `make top-final` | the routed top, with its budget rounds after routing (step `12_eco`), and its stream merged with the partition's |
+| `make top-final` | the routed top, with its budget rounds after routing (step `12_eco`), and its stream merged with the partition's; the partition and its views are built first when they are missing |
 | `make top-eco` | the die-edge strap ECO on the routed top, its stream, and pictures of both edges before and after, in `build/top_eco/` |
 | `make bench-widths` | every testbench run at 16, 32 and 64 bits |
 | `make fourstate`, `make scan-shift`, `make scan-shift-top`, `make vt-share` | the project's own checks |
