@@ -52,7 +52,9 @@ arguments = parser.parse_args()
 boxes = [parse_box(text, number) for number, text in enumerate(arguments.box, 1)]
 
 # resolve the layer from the kit's map
-platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+if "FLOW_HOME" not in os.environ:
+    fail("FLOW_HOME is not set, so the kit's layer map cannot be found")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 names = kit_layers(platform)
 if arguments.layer == "all":
     wanted = None
