@@ -351,3 +351,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,698, 4,022
      - release-1.1
+   * - top rebuilt with every build input required
+     - both
+     - routed, ECO, views; byte-identical to release 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (drc, sampled; 60 of 402 windows on the changed straps)
+     - not run
+     - inputs-1
