@@ -81,15 +81,25 @@ V7.M8.AUX.2, V2.M3.AUX.2, M1.S.2, LIG.S.4-5, V6.M7.AUX.2, M4.S.5, M5.S.5,
 V0.S.1, M4.S.3, LIG.LISD.S.7, M4.S.4 and V1.S.4.
 
 The windows that sign-off drew near the die edges were read from the window
-streams that it leaves in its drc folder, by a short klayout script run for
-this record and not committed: it lists each window stream that holds an M9
-shape with the x range of one of the ECO's straps (west 0.436 to 1.006 and
-2.026 to 2.596 um, east 288.676 to 289.246 and 290.266 to 290.836 um). 60 of
-the 402 windows hold the changed straps, 31 at the west edge and 29 at the
-east, so sign-off's deck ran on the changed straps in this run and marked
-nothing there. Run with x ranges that the top does not hold, the same script
-found no window, as it must. The kit's deck on M8, V8 and M9 of the whole
-merged top, which does not sample, is in runs/eco-1.rst.
+streams that it leaves in its drc folder (``window0.gds`` to
+``window401.gds``, each the whole shapes that touch one window, in die
+coordinates). ``scripts/drc_windows.py`` lists each window stream that holds
+an M9 shape over the x range of one of the ECO's straps (west 0.436 to 1.006
+and 2.026 to 2.596 um, east 288.676 to 289.246 and 290.266 to 290.836 um)::
+
+    $PYTHON_EXE scripts/drc_windows.py build/so_top_eco_drc --layer M9 \
+        --box west_vdd=0.436,1.006 --box west_vss=2.026,2.596 \
+        --box east_vdd=288.676,289.246 --box east_vss=290.266,290.836
+
+60 of the 402 windows hold the changed straps, 31 at the west edge and 29 at
+the east, so sign-off's deck ran on the changed straps in this run and marked
+nothing there. Run with x ranges that the top does not hold, the script
+found no window, as it must. The figure of 60 comes from a script that was
+not kept with this run. The committed script gave the same 31 and 29 windows
+on a drc-only run of the same top, rebuilt byte-identically, with the same
+402 windows and 187605 stock markers; the run record "Build inputs, first
+run" gives that run. The kit's deck on M8, V8 and M9 of the whole merged top,
+which does not sample, is in runs/eco-1.rst.
 
 Own checks
 ----------
