@@ -3,6 +3,14 @@
 ECO_DIR ?= build/top_eco
 ECO_START ?= $(TOP_DIR)/final.odb
 
+# The top after the ECO holds the partition after the code 31 ECO: its stream, abstract, netlist and parasitics.
+STAGE_ECO_DIR ?= build/stage_eco
+STAGE_ECO_VIEWS ?= build/views_eco
+ECO_STAGE_GDS := $(STAGE_ECO_DIR)/final.gds
+ECO_STAGE_LEF := $(STAGE_ECO_VIEWS)/adf_stage.lef
+ECO_STAGE_NETLIST := $(STAGE_ECO_DIR)/final.v
+ECO_STAGE_SPEF := $(STAGE_ECO_VIEWS)/adf_stage.spef
+
 # redraw the edge straps on the routed top
 $(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_DIR)/final.v $(TOP_STAGE_FAST_LIB) $(TOP_COMMON)
 	@mkdir -p $(ECO_DIR)
@@ -16,11 +24,11 @@ $(ECO_DIR)/final.odb: eco/edge_straps.tcl $(ECO_START) $(TOP_DIR)/final.v $(TOP_
 		rm -f $@; false)
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 
-# stream the changed top with the partition's layout
-$(ECO_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(ECO_DIR)/final.odb $(TOP_STAGE_GDS) $(TOP_STAGE_LEF)
+# stream the changed top with the layout of the partition after its ECO
+$(ECO_DIR)/final.gds: flow/top/14_gds.py flow/common/stream.py $(ECO_DIR)/final.odb $(ECO_STAGE_GDS) $(ECO_STAGE_LEF)
 	@echo "top eco: stream"
 	@rm -f $@
-	@$(TOP_ENV) TOP_DIR=$(ECO_DIR) STAGE_GDS=$(TOP_STAGE_GDS) $(KLAYOUT) -zz -r flow/top/14_gds.py \
+	@$(TOP_ENV) TOP_DIR=$(ECO_DIR) STAGE_GDS=$(ECO_STAGE_GDS) STAGE_LEF=$(ECO_STAGE_LEF) $(KLAYOUT) -zz -r flow/top/14_gds.py \
 		> $(ECO_DIR)/stream.log 2>&1 && test -f $@ || (tail -10 $(ECO_DIR)/stream.log; false)
 
 # draw the west and east edges of the released and the changed stream
@@ -31,10 +39,14 @@ $(ECO_DIR)/edge_%.png: eco/edge_picture.py $(ECO_DIR)/final.gds $(TOP_DIR)/final
 .PHONY: top-eco
 top-eco: $(ECO_DIR)/final.gds $(ECO_PICTURES)
 
-# Flat timing, budget margins and the clock of both levels on the changed top's parasitics
-# The netlist is the released one (the ECO step holds it unchanged), so only the parasitics differ.
+# Flat timing, budget margins and the clock of both levels on the changed top's parasitics, with the
+# partition after its ECO in every copy
+# The top's netlist is the released one (the strap ECO holds it unchanged), so only its parasitics differ.
 ECO_FLAT_DIR ?= $(ECO_DIR)/flat
-ECO_FLAT_INPUTS = $(ECO_DIR)/final.odb $(filter-out $(TOP_DIR)/final.odb,$(FLAT_INPUTS))
+ECO_FLAT_INPUTS = $(ECO_DIR)/final.odb $(ECO_STAGE_NETLIST) $(ECO_STAGE_SPEF) \
+	$(filter-out $(TOP_DIR)/final.odb $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF),$(FLAT_INPUTS))
+eco-flat-timing eco-flat-rebudget eco-clock-report: TOP_STAGE_NETLIST = $(ECO_STAGE_NETLIST)
+eco-flat-timing eco-flat-rebudget eco-clock-report: TOP_STAGE_SPEF = $(ECO_STAGE_SPEF)
 
 .PHONY: eco-flat-timing eco-flat-rebudget eco-clock-report
 eco-flat-timing: $(ECO_FLAT_INPUTS) scripts/flat/flat_timing.tcl

@@ -220,6 +220,15 @@ foreach item $removed {
 }
 close $record
 
+# record the nets that lost a pin, on which the placement step prefers to hang new loads
+set lost_file [open $stage_dir/nets_lost.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $lost_file [list $name]
+  }
+}
+close $lost_file
+
 # record every signal net that gained or lost a pin, for the route step
 foreach inst [dict values $created] {
   foreach iterm [$inst getITerms] {

@@ -133,6 +133,12 @@ proc buffer_tree {net} {
   }
   return $nets
 }
+set lost [dict create]
+set source [open $stage_dir/nets_lost.txt]
+while {[gets $source line] >= 0} {
+  dict set lost [lindex $line 0] 1
+}
+close $source
 set tree_cache [dict create]
 set moved 0
 set touched [open $stage_dir/nets_place.txt w]
@@ -150,9 +156,16 @@ foreach inst $new_cells {
     if {![dict exists $tree_cache [$net getName]]} {
       dict set tree_cache [$net getName] [buffer_tree $net]
     }
+    # take the nearest net of the tree that lost a pin to the old cone, else the nearest of all, so that
+    # the ECO changes as few nets as it can
+    set candidates [dict get $tree_cache [$net getName]]
+    set lost_candidates [lmap candidate $candidates {expr {[dict exists $lost [$candidate getName]] ? $candidate : [continue]}}]
+    if {[llength $lost_candidates]} {
+      set candidates $lost_candidates
+    }
     set best $net
     set best_distance 1e30
-    foreach candidate [dict get $tree_cache [$net getName]] {
+    foreach candidate $candidates {
       lassign [[driver_of $candidate] getLocation] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {

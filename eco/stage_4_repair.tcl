@@ -93,4 +93,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $stage_dir/4_repair.odb
 write_def $stage_dir/4_repair.def
+write_verilog $stage_dir/4_repair.v
 puts "stage eco: repair done"

@@ -19,17 +19,20 @@ set block [ord::get_db_block]
 
 # read the nets that gained or lost a pin
 set touched [dict create]
-foreach step {patch place scan repair} {
-  set source [open $stage_dir/nets_$step.txt]
-  while {[gets $source line] >= 0} {
-    set net [$block findNet [lindex $line 0]]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
+set source [open $stage_dir/nets_changed.txt]
+while {[gets $source line] >= 0} {
+  set name [lindex $line 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   }
-  close $source
+  if {$net eq "NULL"} {
+    error "stage eco: changed net $name is not in the layout"
+  }
+  dict set touched [$net getName] $net
 }
-puts "stage eco: [dict size $touched] nets to route again, the rest of the list was swept"
+close $source
+puts "stage eco: [dict size $touched] nets with new or other pins to route"
 
 # mark them changed inside an incremental session, by taking one pin off and back on
 # Their wires stay, so the router goes on from what is left of them and the clock leaves keep their shape.

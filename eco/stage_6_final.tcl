@@ -7,7 +7,7 @@ source [file dirname [info script]]/../scripts/stage_clock_report.tcl
 set_thread_count $route_threads
 
 read_both_corners
-read_db $stage_dir/5_route.odb
+read_db $stage_dir/5_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

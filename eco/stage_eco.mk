@@ -53,10 +53,24 @@ $(eval $(call stage_eco_step,1_patch,$(STAGE_DIR)/final.odb $(STAGE_ECO_DIR)/pat
 $(eval $(call stage_eco_step,2_place,$(STAGE_ECO_DIR)/1_patch.odb))
 $(eval $(call stage_eco_step,3_scan,$(STAGE_ECO_DIR)/2_place.odb $(STAGE_DIR)/scan_chains.txt flow/common/scan.tcl))
 $(eval $(call stage_eco_step,4_repair,$(STAGE_ECO_DIR)/3_scan.odb $(STAGE_SDC)))
-$(eval $(call stage_eco_step,5_route,$(STAGE_ECO_DIR)/4_repair.odb $(STAGE_SDC) $(STAGE_REPORTS)))
+# list the nets whose pins the ECO changed, which alone the route step routes again
+$(STAGE_ECO_DIR)/nets_changed.txt: eco/stage_changed_nets.py $(STAGE_ECO_DIR)/4_repair.odb $(STAGE_DIR)/final.v
+	@$(PYTHON_EXE) eco/stage_changed_nets.py --released $(STAGE_DIR)/final.v --patched $(STAGE_ECO_DIR)/4_repair.v --out $@
+$(eval $(call stage_eco_step,5_route,$(STAGE_ECO_DIR)/4_repair.odb $(STAGE_ECO_DIR)/nets_changed.txt $(STAGE_SDC) $(STAGE_REPORTS)))
+$(STAGE_ECO_DIR)/5_route.def: $(STAGE_ECO_DIR)/5_route.odb
+
+# give the nets that the router moved their released wiring back where it stays clean, then take the DEF back in
+$(STAGE_ECO_DIR)/5_hold.def: eco/stage_hold_nets.py eco/stage_hold_check.tcl $(STAGE_ECO_DIR)/5_route.def $(STAGE_DIR)/final.def
+	@echo "stage eco: 5_hold"
+	@$(PYTHON_EXE) eco/stage_hold_nets.py --released $(STAGE_DIR)/final.def --routed $(STAGE_ECO_DIR)/5_route.def \
+		--changed $(STAGE_ECO_DIR)/nets_changed.txt --work $(STAGE_ECO_DIR)/hold \
+		--check "env $(STAGE_ECO_ENV) $(PNR) eco/stage_hold_check.tcl" --out $@ > $(STAGE_ECO_DIR)/5_hold.log 2>&1 \
+		|| (tail -10 $(STAGE_ECO_DIR)/5_hold.log; rm -f $@; false)
+	@grep '^stage hold nets:' $(STAGE_ECO_DIR)/5_hold.log
+$(eval $(call stage_eco_step,5_hold,$(STAGE_ECO_DIR)/5_hold.def))
 
 # fill, check and write the patched partition, then stream it
-$(STAGE_ECO_DIR)/final.odb: eco/stage_6_final.tcl $(STAGE_ECO_DIR)/5_route.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
+$(STAGE_ECO_DIR)/final.odb: eco/stage_6_final.tcl $(STAGE_ECO_DIR)/5_hold.odb $(STAGE_SDC) $(STAGE_REPORTS) $(STAGE_COMMON)
 	@echo "stage eco: 6_final"
 	@rm -f $@
 	@$(STAGE_ECO_ENV) $(PNR) eco/stage_6_final.tcl > $(STAGE_ECO_DIR)/6_final.log 2>&1 && test -f $@ \
@@ -96,3 +110,35 @@ stage-eco-frozen: eco/stage_frozen.py $(STAGE_ECO_DIR)/final.odb
 		|| (echo "stage eco: signoff/adf_stage_eco.frozen.toml differs from the ECO's records"; \
 		diff $(STAGE_ECO_DIR)/frozen.toml signoff/adf_stage_eco.frozen.toml | head -10; false)
 	@echo "stage eco: the committed frozen table equals the ECO's records"
+$(STAGE_ECO_DIR)/final.def $(STAGE_ECO_DIR)/final.v: $(STAGE_ECO_DIR)/final.odb
+$(STAGE_ECO_VIEWS)/adf_stage.v $(STAGE_ECO_VIEWS)/adf_stage.spef: $(STAGE_ECO_VIEWS)/adf_stage.lef
+$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.latency,slow typical fast): $(STAGE_ECO_VIEWS)/adf_stage_%.latency: $(STAGE_ECO_VIEWS)/adf_stage_%.lib
+
+# Own checks of the partition after the ECO
+.PHONY: stage-eco-equiv stage-eco-scan-shift stage-eco-fourstate stage-eco-gate
+
+# prove the ECO's netlist equal to the patched RTL, from the patched copy's folder
+STAGE_ECO_EQ_DIR := build/eq/adf_stage_eco
+stage-eco-equiv: $(STAGE_ECO_DIR)/final.v $(STAGE_ECO_SYN)/synth.v $(EQUIV_SCRIPT)
+	@mkdir -p $(STAGE_ECO_EQ_DIR)
+	@cd $(realpath $(STAGE_ECO_SRC)) && tclsh $(CURDIR)/$(EQUIV_SCRIPT) -top adf_stage \
+		-netlist $(realpath $(STAGE_ECO_DIR))/final.v -stages $(realpath $(STAGE_ECO_SYN))/stages \
+		-work $(realpath $(STAGE_ECO_EQ_DIR))
+
+# shift every chain of the ECO's netlist, the new flops included
+stage-eco-scan-shift: $(STAGE_ECO_DIR)/final.v $(STAGE_ECO_DIR)/scan_chains.txt
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(STAGE_ECO_DIR)/final.v \
+		SCAN_CHAIN_FILE=$(STAGE_ECO_DIR)/scan_chains.txt SCAN_DIR=build/scan/adf_stage_eco
+
+# reset the patched RTL of both levels from unknown
+stage-eco-fourstate: $(STAGE_ECO_SRC)/rtl.done
+	@$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(STAGE_ECO_SRC)/rtl FOURSTATE_DIR=$(STAGE_ECO_DIR)/fourstate
+
+# compare the partition's views before and after the ECO, then require every copy within its budgets
+STAGE_ECO_VIEW_FILES := $(foreach corner,slow typical fast,adf_stage_$(corner).lib adf_stage_$(corner).latency)
+stage-eco-gate: eco/views_gate.py $(addprefix $(VIEWS_DIR)/,$(STAGE_ECO_VIEW_FILES)) \
+		$(addprefix $(STAGE_ECO_VIEWS)/,$(STAGE_ECO_VIEW_FILES))
+	@$(PYTHON_EXE) eco/views_gate.py --before $(VIEWS_DIR) --after $(STAGE_ECO_VIEWS) | tee $(STAGE_ECO_DIR)/views_gate.log
+	@grep -q '^views gate: done' $(STAGE_ECO_DIR)/views_gate.log
+	@$(MAKE) --no-print-directory eco-flat-rebudget
+$(STAGE_ECO_DIR)/scan_chains.txt: $(STAGE_ECO_DIR)/3_scan.odb
