@@ -68,15 +68,15 @@ bench-widths:
 	done; \
 	exit $$failed
 
-# Hand-off views of both levels
+# Hand-off views of both levels: the partition after its code 31 ECO and the top after its strap ECO
 HANDOFF := build/handoff
+HANDOFF_STAGE_VIEWS := $(addprefix $(STAGE_ECO_VIEWS)/,adf_stage.lef adf_stage_slow.lib adf_stage_typical.lib \
+	adf_stage_fast.lib adf_stage.v adf_stage.spef)
 .PHONY: views
-views: stage-views top-eco $(STAGE_DIR)/final.gds $(VIEWS_DIR)/adf_stage.v $(VIEWS_DIR)/adf_stage.spef \
-		$(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+views: $(HANDOFF_STAGE_VIEWS) $(STAGE_ECO_DIR)/final.gds top-eco $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	@mkdir -p $(HANDOFF)
-	cp build/views/adf_stage.lef build/views/adf_stage_slow.lib build/views/adf_stage_typical.lib \
-		build/views/adf_stage_fast.lib build/views/adf_stage.v build/views/adf_stage.spef $(HANDOFF)/
-	cp build/stage/final.gds $(HANDOFF)/adf_stage.gds
+	cp $(HANDOFF_STAGE_VIEWS) $(HANDOFF)/
+	cp $(STAGE_ECO_DIR)/final.gds $(HANDOFF)/adf_stage.gds
 	cp $(ECO_DIR)/final.v $(HANDOFF)/adf_top.v
 	cp $(ECO_DIR)/final.spef $(HANDOFF)/adf_top.spef
 	cp $(ECO_DIR)/final.gds $(HANDOFF)/adf_top.gds
@@ -89,13 +89,16 @@ SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
 	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
 	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths \
-	eco-flat-timing eco-flat-rebudget eco-clock-report
-.PHONY: signoff signoff-stage signoff-top signoff-top-eco own-checks
+	$(STAGE_ECO_CHECKS)
+.PHONY: signoff signoff-stage signoff-stage-eco signoff-top signoff-top-eco own-checks
 signoff:
 	scripts/make_signoff.sh
 
 signoff-stage:
 	signoff run signoff/adf_stage.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-stage-eco:
+	signoff run signoff/adf_stage_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top:
 	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

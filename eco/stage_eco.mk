@@ -142,3 +142,19 @@ stage-eco-gate: eco/views_gate.py $(addprefix $(VIEWS_DIR)/,$(STAGE_ECO_VIEW_FIL
 	@grep -q '^views gate: done' $(STAGE_ECO_DIR)/views_gate.log
 	@$(MAKE) --no-print-directory eco-flat-rebudget
 $(STAGE_ECO_DIR)/scan_chains.txt: $(STAGE_ECO_DIR)/3_scan.odb
+
+# shift every chain of the top with the partition after its ECO in each copy
+STAGE_ECO_TOP_CHAINS := $(STAGE_ECO_DIR)/top_scan_chains.txt
+$(STAGE_ECO_TOP_CHAINS): eco/top_chains.py $(TOP_SCAN_CHAIN_FILE) $(STAGE_DIR)/scan_chains.txt $(STAGE_ECO_DIR)/scan_chains.txt
+	@$(PYTHON_EXE) eco/top_chains.py --top $(TOP_SCAN_CHAIN_FILE) --released $(STAGE_DIR)/scan_chains.txt \
+		--patched $(STAGE_ECO_DIR)/scan_chains.txt --out $@
+
+.PHONY: stage-eco-scan-shift-top
+stage-eco-scan-shift-top: $(SCAN_CELL_DIR)/models.done $(ECO_DIR)/final.v $(STAGE_ECO_TOP_CHAINS) $(STAGE_ECO_DIR)/final.v
+	@$(SCAN_RUN) $(ECO_DIR)/final.v $(STAGE_ECO_TOP_CHAINS) adf_top build/scan/adf_top_eco $(STAGE_ECO_DIR)/final.v
+
+# the ECO's own checks, all of which make signoff runs
+STAGE_ECO_CHECKS := eco-bench-widths eco-bench-fault stage-eco-frozen stage-eco-equiv stage-eco-scan-shift \
+	stage-eco-scan-shift-top stage-eco-fourstate stage-eco-gate eco-flat-timing eco-clock-report
+.PHONY: stage-eco-checks
+stage-eco-checks: $(STAGE_ECO_CHECKS)
