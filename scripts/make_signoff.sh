@@ -23,28 +23,45 @@ part() {
 # Build the partition and its views
 part stage-build stage-final stage-views || failed+=(stage-build)
 
-# Sign off the partition while the top and its ECO are built
+# Sign off the released partition while the partition's ECO, the top and its ECO are built
 part stage-signoff signoff-stage SIGNOFF_ARGS=--record > "$logs/stage-signoff.status" &
 stage_job=$!
-part top-build views > "$logs/top-build.status" &
-top_job=$!
+part eco-build views stage-eco-frozen > "$logs/eco-build.status" &
+build_job=$!
 wait $stage_job || failed+=(stage-signoff)
-wait $top_job || failed+=(top-build)
-cat "$logs/stage-signoff.status" "$logs/top-build.status"
+wait $build_job || failed+=(eco-build)
+cat "$logs/stage-signoff.status" "$logs/eco-build.status"
 
-# Sign off the delivered top, after its ECO, while the own checks run
-part top-eco-signoff signoff-top-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-eco-signoff.status" &
-top_job=$!
+# Sign off the partition after its ECO while the gate compares its views and judges every copy's budgets
+part stage-eco-signoff signoff-stage-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/stage-eco-signoff.status" &
+stage_job=$!
+part stage-eco-gate stage-eco-gate > "$logs/stage-eco-gate.status"
+gate=$?
+wait $stage_job || failed+=(stage-eco-signoff)
+cat "$logs/stage-eco-signoff.status" "$logs/stage-eco-gate.status"
+
+# Sign off the delivered top once the gate has passed, while the own checks run
+if [ $gate -eq 0 ]; then
+    part top-eco-signoff signoff-top-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-eco-signoff.status" &
+    top_job=$!
+else
+    failed+=(stage-eco-gate)
+    echo "signoff: the top is not judged, because the gate failed" > "$logs/top-eco-signoff.status"
+    top_job=""
+fi
 part own-checks own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v \
     > "$logs/own-checks.status" &
 own_job=$!
 wait $own_job || failed+=(own-checks)
 part top-vt-share vt-share VT_NETLIST=build/top_eco/final.v || failed+=(top-vt-share)
-wait $top_job || failed+=(top-eco-signoff)
+part stage-eco-vt-share vt-share VT_NETLIST=build/stage_eco/final.v || failed+=(stage-eco-vt-share)
+if [ -n "$top_job" ]; then
+    wait $top_job || failed+=(top-eco-signoff)
+fi
 cat "$logs/own-checks.status" "$logs/top-eco-signoff.status"
 
 # Show the verdicts
-grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/top-eco-signoff.log"
+grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/stage-eco-signoff.log" "$logs/top-eco-signoff.log"
 echo "signoff: took $(( (SECONDS - start) / 60 )) min"
 if [ ${#failed[@]} -gt 0 ]; then
     echo "signoff: failed: ${failed[*]}"
