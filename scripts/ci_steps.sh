@@ -43,6 +43,8 @@ signoff_step() {
 # The gate and its cases both write the placed netlist, so the cases run first and the gate writes it last.
 add_signoff stage-function 3 "" signoff/adf_stage.toml --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add_signoff top-function 4 "" signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+add stage-eco-source 1 "" "" make stage-eco-src
+add_signoff stage-eco-function 3 stage-eco-source signoff/adf_stage_eco.toml --only "${STAGE_ECO_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add stage-synthesis 2 "" "" make synth-stage
 add stage-placement 2 stage-synthesis "" make stage-place
 add stage-placement-gate-cases 2 stage-placement "" make stage-place-checks-cases
