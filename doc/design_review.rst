@@ -7,7 +7,10 @@ a case that fails under the plan as first written, how serious it is, the fix
 now in the plan or the reason for none, and the test or run that covers it.
 The rows R2-1 to R2-3 come from a second reading of the plan, after the
 register port and the resets had been worked out in detail. Row ECO-1 comes
-from the kit's deck on the top of release 1.0 and is fixed by an ECO.
+from the kit's deck on the top of release 1.0 and is fixed by an ECO. Rows
+ECO2-1 to ECO2-9 come from a review of release 1.2's change of function
+(select code 31) and of its ECO on the routed partition, by working the cases
+through the specification and the patched RTL in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +210,106 @@ from the kit's deck on the top of release 1.0 and is fixed by an ECO.
      - the kit's deck on M8, V8 and M9 of the whole merged top before and
        after the ECO, and the clean ``make signoff`` run of release 1.1 with
        the ECO's own sign-off configuration (``runs/signoff-3.rst``)
+   * - ECO2-1
+     - Profile 2 field 5 loads 0xBEEF from local field 3, then the field is
+       set to code 31. In the released RTL code 31 selects no source, so the
+       next header leaves the field invalid and both outputs hold 0xBEEF.
+       A code-31 field reads 0 only if the field's clock gate opens, so the
+       valid registers' D pins alone do not carry the change.
+     - serious
+     - The new valid drives both the valid register and the clock gate
+       enable of every field of the operand and forwarded registers (2F
+       gates, 64 at 16 bits), and the ECO copies the cones of the gate
+       enables as well as those of the valid registers.
+     - testbench run ``+test=select_codes`` (the 0xBEEF case on every stage),
+       sign-off's gate simulation of the ECO's netlist, and the equivalence
+       check of that netlist with the patched RTL
+   * - ECO2-2
+     - Widening the one-hot select to one more source per field shifts the
+       index of every decoded-select flop above field 0 and renames most of
+       them, so the routed partition could not keep its registers.
+     - serious
+     - The code-31 decode is a register of its own, ``select_zero``, one bit
+       per field. The ECO stops when any released register changes its name,
+       pin or polarity in the patched synthesis.
+     - the ECO's patch step (5,831 registers kept) and sign-off's ``frozen``
+       and ``rtl`` checks of the partition after the ECO
+   * - ECO2-3
+     - A header on code 31 sampled between a profile write's request and its
+       acknowledge sees either the field's old select and enable or the new
+       ones, code 31 and its enable together, and once one header sees the
+       new pair every later one does. Writes to different stages are
+       separate transfers, so one packet can meet code 31 at one stage and
+       the old code at the next.
+     - minor
+     - None needed. The rule is the one the interface gives for every
+       profile write.
+     - testbench run ``+test=select_codes`` (writes to and from code 31 under
+       traffic on two stages, each required to show the old and the new
+       result)
+   * - ECO2-4
+     - A header at the index of a commit in flight reads the old or the new
+       entry. A code-31 field of that header is valid and zero either way,
+       since its data does not come from the entry.
+     - minor
+     - None needed. The model marks a code-31 field's data as known even
+       where the entry is not.
+     - testbench run ``+test=commits`` with a code-31 field in the profile
+   * - ECO2-5
+     - Chain start, enable 0, no header, every field width: a code-31 field is
+       valid under chain start, invalid with its data held under enable 0,
+       and without a header field f passes upstream field f. Local codes end
+       at 15, 7 and 3 and upstream codes start at 32, so code 31 meets no
+       other code at 16, 32 or 64 bits.
+     - minor
+     - None needed.
+     - testbench runs ``+test=select_codes`` and ``+test=chain`` at 16, 32 and
+       64 bits (``make eco-bench-widths``)
+   * - ECO2-6
+     - ``select_zero`` has no reset, like the one-hot selects. It loads from
+       ``read_valid``, which is reset, so it is 0 from the second edge of a
+       reset on. A header in flight across ``rst_n`` behaves as it does on a
+       local code, and after ``rst_n`` every profile enable is 0, so a
+       code-31 field stays invalid until its profile is written again.
+     - minor
+     - None needed.
+     - testbench runs ``+test=reset_core`` and ``+test=short_reset_probe``,
+       and the four-state check of the patched RTL
+       (``make stage-eco-fourstate``)
+   * - ECO2-7
+     - The new flops join the scan chains and the clock tree of a routed
+       partition. A flop clocked from an early leaf ahead of a later one in a
+       chain is a hold risk in shift mode at FF, and each added load on a
+       leaf moves the clock of the released flops on it.
+     - serious
+     - Each new flop is clocked from the nearest leaf whose flops arrive at
+       or before the mean register clock at SS and FF, at most two new flops
+       a leaf, and is put in front of its nearest chained flop. Hold is
+       repaired on the ECO's cells after the route.
+     - scan shift of the ECO's netlist and of the top with it
+       (``make stage-eco-scan-shift stage-eco-scan-shift-top``), and
+       sign-off's hold in both modes at FF
+   * - ECO2-8
+     - The enable path from a select flop through the valid OR to a field
+       clock gate is among the partition's worst setup paths, and a gate sits
+       earlier in the clock tree than its flops. The new cone's cells go into
+       leftover space and may route worse than the released cone.
+     - moderate
+     - The new cells are placed at their neighbours' mean and reuse the
+       released fanout trees. The ECO repairs setup with a 40 ps margin
+       before the route and again after it, on its own cells only.
+     - sign-off's setup at SS of the partition after the ECO, and the
+       record of the merge valid path before and after (``runs/eco-2.rst``)
+   * - ECO2-9
+     - The top judges the partition by its views. A partition after the ECO
+       whose clock latency or port arcs move uses up the thinnest budget
+       margins at the top (``addr`` hold of ``u_stage0`` +0.1 ps, ``fwd_out``
+       setup of ``u_stage1`` +0.7 ps), and a top signed off with the
+       released views would not see it.
+     - serious
+     - The top's ECO configuration takes the partition's ECO views, stream
+       and patched RTL. A gate compares the latency and every port arc of the
+       views before and after the ECO, and every copy's budget margins are
+       judged on the ECO's netlist and parasitics before the top is judged.
+     - ``make stage-eco-gate`` and the clean ``make signoff`` run of release
+       1.2

@@ -155,8 +155,8 @@ Release 1.2 adds code 31, a constant-zero source that is always valid. Its
 decode is a register of its own, one bit per field (``select_zero``), beside
 the one-hot selects, so that every released register keeps its name. The bit
 folds in the header valid and the field enable, but not chain start. It adds
-to the field's valid OR and nothing to the data AND-OR, because every one-hot
-bit of the field is 0 under code 31 and the merged data is then 0. The field's
+to the field's valid OR and nothing to the data AND-OR, because with a header
+every one-hot bit of a code-31 field is 0 and the merged data is then 0. The field's
 new valid drives both the valid register and the field's clock gate enable in
 the operand and forwarded registers, so the change reaches the 2F valid
 registers and the 2F gate enables as well as the F new flops. It is made as an
