@@ -9,6 +9,7 @@ include tools/tools.mk
 -include eco/eco.mk
 include eco/stage_eco.mk
 include eco/code31/checks.mk
+include eco/deck.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
