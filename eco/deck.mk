@@ -25,3 +25,12 @@ stage-eco-deck: eco/deck_clips.py $(DECK_RELEASED)/final.gds $(DECK_RELEASED)/fi
 		2>&1 | tee $(DECK_DIR)/deck_clips.log; \
 		grep -q '^deck clips: PASS' $(DECK_DIR)/deck_clips.log
 
+# list sign-off's drc windows over each clip and the share of the ECO's regions they held
+DECK_WINDOWS ?= build/so_stage_eco_1/drc
+.PHONY: stage-eco-drc-cover
+stage-eco-drc-cover: eco/drc_window_cover.py eco/deck_clips.py $(DECK_DIR)/clips.txt $(DECK_RELEASED)/final.def \
+		$(DECK_ECO)/final.def $(DECK_RECORDS) $(DECK_NETS)
+	$(PYTHON_EXE) eco/drc_window_cover.py --windows $(DECK_WINDOWS) --clips $(DECK_DIR)/clips.txt \
+		--released-def $(DECK_RELEASED)/final.def --eco-def $(DECK_ECO)/final.def --records $(DECK_RECORDS) \
+		--nets $(DECK_NETS) --lef $(DECK_LEF) 2>&1 | tee $(DECK_DIR)/drc_window_cover.log; \
+		grep -q '^drc window cover: the .* windows cover' $(DECK_DIR)/drc_window_cover.log
