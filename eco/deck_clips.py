@@ -32,6 +32,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def snapshot(source, copy, sources):
+    """Copy one input and return the copy, once the source reads the same before and after."""
+    for attempt in range(5):
+        before = sha256(source)
+        shutil.copy2(source, copy)
+        if sha256(copy) == before == sha256(source):
+            sources[copy] = (source, before)
+            return copy
+        time.sleep(30)
+    sys.exit(f"deck clips: {source} kept changing while it was copied")
+
+
 # ECO records and library sizes
 
 def read_records(paths):
@@ -186,14 +198,18 @@ def eco_regions(args):
     added = {name for action, name, _ in records if action == "added"}
     say(f"{len(added)} cells added and {len(removed)} removed in the records")
 
-    # locate the cells in the DEF that holds them
-    boxes = []
-    for names, path, what in ((removed, args.released_def, "removed"), (added, args.eco_def, "added")):
-        placed = read_placements(path, names)
-        missing = names - placed.keys()
+    # locate the cells in the DEF that holds them, less those the ECO added and took out again
+    removed_placed = read_placements(args.released_def, removed)
+    added_placed = read_placements(args.eco_def, added)
+    transient = (removed - removed_placed.keys()) & (added - added_placed.keys())
+    for names, placed, path, what in ((removed, removed_placed, args.released_def, "removed"),
+                                      (added, added_placed, args.eco_def, "added")):
+        missing = names - placed.keys() - transient
         if missing:
             sys.exit(f"deck clips: {len(missing)} {what} cells not placed in {path}, first {sorted(missing)[0]}")
-        boxes += [cell_box(placed[name], sizes) for name in sorted(names)]
+    boxes = [cell_box(placed[name], sizes) for placed in (removed_placed, added_placed) for name in sorted(placed)]
+    say(f"{len(removed_placed)} removed and {len(added_placed)} added cells placed, "
+        f"{len(transient)} added and removed again within the ECO")
     cell_count = len(boxes)
 
     # compare the touched nets' routing between the two DEFs
@@ -453,15 +469,29 @@ def main():
     args = parser.parse_args()
     start = time.time()
 
-    # fingerprint the inputs, which the ECO can rewrite while this runs
-    inputs = [args.released_gds, args.released_def, args.eco_gds, args.eco_def] + args.records + args.nets
-    for path in inputs + [args.deck]:
+    # copy the inputs, which the ECO can rewrite while this runs, and check each copy against its source
+    for path in [args.released_gds, args.released_def, args.eco_gds, args.eco_def, args.deck] + args.records + args.nets:
         if not os.path.isfile(path):
             sys.exit(f"deck clips: missing input {path}")
     if not shutil.which("klayout") or not shutil.which("taskset"):
         sys.exit("deck clips: klayout and taskset must be on PATH")
-    prints = {path: sha256(path) for path in inputs}
-    say(f"ECO DEF {args.eco_def} sha256 {prints[args.eco_def][:16]}")
+    # take the ECO's files only as a set that one finished run wrote, records first and stream last
+    stamps = [os.path.getmtime(path) for path in args.records + args.nets]
+    if not max(stamps) <= os.path.getmtime(args.eco_def) <= os.path.getmtime(args.eco_gds):
+        sys.exit("deck clips: the ECO's records, DEF and stream are not from one finished run "
+                 "(the stream must be newer than the DEF, the DEF newer than the records)")
+    sources = {}
+    os.makedirs(os.path.join(args.work, "inputs"), exist_ok=True)
+    for side, names in (("released", ["released_gds", "released_def"]),
+                        ("eco", ["eco_gds", "eco_def", "records", "nets"])):
+        for name in names:
+            paths = getattr(args, name)
+            copies = [snapshot(path, os.path.join(args.work, "inputs", f"{side}_{os.path.basename(path)}"), sources)
+                      for path in (paths if isinstance(paths, list) else [paths])]
+            setattr(args, name, copies if isinstance(paths, list) else copies[0])
+    if any(sha256(source) != digest for source, digest in sources.values()):
+        sys.exit("deck clips: the inputs changed while they were copied, so they must be taken again")
+    say(f"ECO DEF sha256 {sources[args.eco_def][1][:16]}, ECO GDS sha256 {sources[args.eco_gds][1][:16]}")
 
     # find the regions and the clips around them
     boxes, cell_count = eco_regions(args)
@@ -550,11 +580,6 @@ def main():
         print(f"{rule:<24}{sum(pair[0] for pair in per_clip):>10}{sum(pair[1] for pair in per_clip):>10}"
               f"{sum(pair[1] > pair[0] for pair in per_clip):>10}{sum(pair[1] < pair[0] for pair in per_clip):>12}")
 
-    # require the inputs unchanged since the start
-    changed = [path for path in inputs if sha256(path) != prints[path]]
-    if changed:
-        say(f"the inputs changed during the run ({', '.join(changed)}), so it must be run again")
-        sys.exit(1)
     say(f"{len(clips)} clips, {clip_area:.0f} um2, {region_area:.0f} um2 of ECO regions, "
         f"{(time.time() - start) / 60:.1f} minutes")
 
@@ -565,7 +590,12 @@ def main():
         places = [box for new_rule, new_clip, box in new if new_rule == rule and new_clip == number]
         where = ", ".join(f"({box.center().x:.3f}, {box.center().y:.3f})" for box in places[:5])
         say(f"FAIL {rule} in clip {number} {clips[number]}: {pair[0]} before, {pair[1]} after, new at {where}")
-    if grown:
+
+    # require the sources unchanged since they were copied
+    changed = [source for source, digest in sources.values() if sha256(source) != digest]
+    if changed:
+        say(f"FAIL the inputs changed during the run ({', '.join(changed)}), so it must be run again")
+    if grown or changed:
         sys.exit(1)
     say(f"PASS, no rule has more markers after the ECO in any of the {len(chosen)} clips")
 
