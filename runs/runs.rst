@@ -351,3 +351,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,698, 4,022
      - release-1.1
+   * - partition, kit's deck on clips around the code 31 ECO
+     - partition
+     - ECO on the routed partition, streams
+     - \-
+     - \-
+     - \-
+     - \-
+     - kit deck on 52 clips: M4.S.5 5,435 to 6,627, M5.S.5 1,618 to 2,297, GATE.S.1 11 to 33 (new in one clip)
+     - \-
+     - deck-2
