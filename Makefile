@@ -9,6 +9,7 @@ include tests/checks.mk
 include eco/eco.mk
 include eco/stage_eco.mk
 include eco/code31/checks.mk
+include eco/deck.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
