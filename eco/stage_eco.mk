@@ -31,9 +31,10 @@ $(STAGE_ECO_SYN)/synth.v: $(STAGE_ECO_SRC)/rtl.done $(SYNTH_SCRIPT) constraints/
 		|| (tail -20 $(CURDIR)/$(STAGE_ECO_SYN)/synth.log; false)
 
 # Derive the patch: the cones of the changed and new registers and of the field clock gates' enables
-$(STAGE_ECO_DIR)/patch.tcl: eco/stage_patch.py $(STAGE_ECO_SYN)/synth.v build/syn/adf_stage/synth.v
+$(STAGE_ECO_DIR)/patch.tcl: eco/stage_patch.py $(STAGE_ECO_SYN)/synth.v build/syn/adf_stage/synth.v $(STAGE_DIR)/final.v
 	@$(PYTHON_EXE) eco/stage_patch.py --released build/syn/adf_stage/registers.tsv \
-		--patched $(STAGE_ECO_SYN)/registers.tsv --netlist $(STAGE_ECO_SYN)/synth.v --out $@ \
+		--patched $(STAGE_ECO_SYN)/registers.tsv --netlist $(STAGE_ECO_SYN)/synth.v \
+		--released-netlist build/syn/adf_stage/synth.v --layout $(STAGE_DIR)/final.v --out $@ \
 		> $(STAGE_ECO_DIR)/patch.log 2>&1 || (cat $(STAGE_ECO_DIR)/patch.log; rm -f $@; false)
 	@grep '^stage patch:' $(STAGE_ECO_DIR)/patch.log
 
@@ -57,10 +58,9 @@ $(eval $(call stage_eco_step,4_repair,$(STAGE_ECO_DIR)/3_scan.odb $(STAGE_SDC)))
 $(STAGE_ECO_DIR)/nets_changed.txt: eco/stage_changed_nets.py $(STAGE_ECO_DIR)/4_repair.odb $(STAGE_DIR)/final.v
 	@$(PYTHON_EXE) eco/stage_changed_nets.py --released $(STAGE_DIR)/final.v --patched $(STAGE_ECO_DIR)/4_repair.v --out $@
 $(eval $(call stage_eco_step,5_route,$(STAGE_ECO_DIR)/4_repair.odb $(STAGE_ECO_DIR)/nets_changed.txt $(STAGE_SDC) $(STAGE_REPORTS)))
-$(STAGE_ECO_DIR)/5_route.def: $(STAGE_ECO_DIR)/5_route.odb
 
 # give the nets that the router moved their released wiring back where it stays clean, then take the DEF back in
-$(STAGE_ECO_DIR)/5_hold.def: eco/stage_hold_nets.py eco/stage_hold_check.tcl $(STAGE_ECO_DIR)/5_route.def $(STAGE_DIR)/final.def
+$(STAGE_ECO_DIR)/5_hold.def: eco/stage_hold_nets.py eco/stage_hold_check.tcl $(STAGE_ECO_DIR)/5_route.odb $(STAGE_DIR)/final.def
 	@echo "stage eco: 5_hold"
 	@$(PYTHON_EXE) eco/stage_hold_nets.py --released $(STAGE_DIR)/final.def --routed $(STAGE_ECO_DIR)/5_route.def \
 		--changed $(STAGE_ECO_DIR)/nets_changed.txt --work $(STAGE_ECO_DIR)/hold \
@@ -158,3 +158,12 @@ STAGE_ECO_CHECKS := eco-bench-widths eco-bench-fault stage-eco-frozen stage-eco-
 	stage-eco-scan-shift-top stage-eco-fourstate stage-eco-gate eco-flat-timing eco-clock-report
 .PHONY: stage-eco-checks
 stage-eco-checks: $(STAGE_ECO_CHECKS)
+
+# report the worst paths into the field clock gates' enables before and after the ECO
+.PHONY: stage-eco-enable-paths
+stage-eco-enable-paths: eco/enable_paths.tcl $(STAGE_DIR)/final.odb $(STAGE_ECO_DIR)/final.odb
+	@for version in $(STAGE_DIR) $(STAGE_ECO_DIR); do \
+		$(STAGE_ENV) STAGE_DIR=$$version DB=$$version/final.odb $(PNR) eco/enable_paths.tcl > $$version/enable_paths.log 2>&1 \
+			&& grep -q '^enable paths: done' $$version/enable_paths.log || { tail -5 $$version/enable_paths.log; exit 1; }; \
+		echo "enable paths of $$version:"; grep -A3 '^enable paths: corner' $$version/enable_paths.log | grep -v '^--'; \
+	done

@@ -85,7 +85,21 @@ def main():
             fail(f"the check of round {round_number} gave no wiring count")
         text = open(report).read()
         violations = text.count("violation type")
-        involved = set(re.findall(r"net:(\S+)", text)) & restored
+        # a violation between two restored nets is cleared by one of them; take the one in more violations
+        pairs = [set(re.findall(r"net:(\S+)", sources)) for sources in re.findall(r"srcs:([^\n]*)", text)]
+        counts = {}
+        for pair in pairs:
+            for name in pair & restored:
+                counts[name] = counts.get(name, 0) + 1
+        involved = set()
+        for pair in pairs:
+            candidates = pair & restored
+            if not candidates or candidates & involved:
+                continue
+            if len(candidates) < len(pair):
+                involved |= candidates
+            else:
+                involved.add(max(sorted(candidates), key=lambda name: counts[name]))
         print(f"stage hold nets: round {round_number}, {violations} violations, {faults.group(1)} wiring faults, "
               f"{len(involved)} restored nets in them")
         if violations == 0 and faults.group(1) == "0":
