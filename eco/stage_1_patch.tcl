@@ -47,13 +47,6 @@ proc patch_net {reference} {
       }
       return $net
     }
-    old {
-      set inst [find_cell $name]
-      if {$inst eq "NULL"} {
-        error "stage eco: released gate $name is not in the layout"
-      }
-      return [[$inst findITerm Y] getNet]
-    }
     reg {
       set inst [find_cell $name]
       if {$inst eq "NULL"} {

@@ -31,10 +31,9 @@ $(STAGE_ECO_SYN)/synth.v: $(STAGE_ECO_SRC)/rtl.done $(SYNTH_SCRIPT) constraints/
 		|| (tail -20 $(CURDIR)/$(STAGE_ECO_SYN)/synth.log; false)
 
 # Derive the patch: the cones of the changed and new registers and of the field clock gates' enables
-$(STAGE_ECO_DIR)/patch.tcl: eco/stage_patch.py $(STAGE_ECO_SYN)/synth.v build/syn/adf_stage/synth.v $(STAGE_DIR)/final.v
+$(STAGE_ECO_DIR)/patch.tcl: eco/stage_patch.py $(STAGE_ECO_SYN)/synth.v build/syn/adf_stage/synth.v
 	@$(PYTHON_EXE) eco/stage_patch.py --released build/syn/adf_stage/registers.tsv \
-		--patched $(STAGE_ECO_SYN)/registers.tsv --netlist $(STAGE_ECO_SYN)/synth.v \
-		--released-netlist build/syn/adf_stage/synth.v --layout $(STAGE_DIR)/final.v --out $@ \
+		--patched $(STAGE_ECO_SYN)/registers.tsv --netlist $(STAGE_ECO_SYN)/synth.v --out $@ \
 		> $(STAGE_ECO_DIR)/patch.log 2>&1 || (cat $(STAGE_ECO_DIR)/patch.log; rm -f $@; false)
 	@grep '^stage patch:' $(STAGE_ECO_DIR)/patch.log
 
@@ -121,9 +120,9 @@ $(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.latency,slow typical fast): $(STAGE_
 STAGE_ECO_EQ_DIR := build/eq/adf_stage_eco
 stage-eco-equiv: $(STAGE_ECO_DIR)/final.v $(STAGE_ECO_SYN)/synth.v $(EQUIV_SCRIPT)
 	@mkdir -p $(STAGE_ECO_EQ_DIR)
-	@cd $(realpath $(STAGE_ECO_SRC)) && tclsh $(CURDIR)/$(EQUIV_SCRIPT) -top adf_stage \
-		-netlist $(realpath $(STAGE_ECO_DIR))/final.v -stages $(realpath $(STAGE_ECO_SYN))/stages \
-		-work $(realpath $(STAGE_ECO_EQ_DIR))
+	@work=$$(realpath $(STAGE_ECO_EQ_DIR)) && netlist=$$(realpath $(STAGE_ECO_DIR)/final.v) \
+		&& stages=$$(realpath $(STAGE_ECO_SYN)/stages) && cd $$(realpath $(STAGE_ECO_SRC)) \
+		&& tclsh $(CURDIR)/$(EQUIV_SCRIPT) -top adf_stage -netlist $$netlist -stages $$stages -work $$work
 
 # shift every chain of the ECO's netlist, the new flops included
 stage-eco-scan-shift: $(STAGE_ECO_DIR)/final.v $(STAGE_ECO_DIR)/scan_chains.txt

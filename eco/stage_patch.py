@@ -92,34 +92,6 @@ def fan_in_cone(instances, driven, target_pins):
     return cells
 
 
-# give each net a signature from its logic back to registers, ports and constants
-def signatures(instances, driven):
-    memo = {}
-
-    def signature(net):
-        if net in memo:
-            return memo[net]
-        constant = re.match(r"1'b([01])$", net)
-        if constant:
-            result = ("const", constant.group(1))
-        elif net not in driven:
-            result = ("port", net)
-        else:
-            name, pin = driven[net]
-            master, pins = instances[name]
-            if master.startswith(SEQUENTIAL):
-                result = ("reg", name, pin)
-            else:
-                memo[net] = ("loop", net)
-                inputs = tuple(sorted((input_pin, signature(input_net)) for input_pin, input_net in pins.items()
-                                      if input_pin not in OUTPUT_PINS))
-                result = ("gate", master, pin, inputs)
-        memo[net] = result
-        return result
-
-    return signature
-
-
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -129,8 +101,6 @@ def main():
     parser.add_argument("--released", required=True, help="register record of the released synthesis")
     parser.add_argument("--patched", required=True, help="register record of the patched synthesis")
     parser.add_argument("--netlist", required=True, help="patched synthesized netlist")
-    parser.add_argument("--released-netlist", required=True, help="released synthesized netlist")
-    parser.add_argument("--layout", required=True, help="netlist of the released layout")
     parser.add_argument("--out", required=True, help="Tcl patch to write")
     args = parser.parse_args()
 
@@ -157,32 +127,6 @@ def main():
         fail(f"new register {missing[0]} is not in {args.netlist}")
     target_pins = targets(instances, new_registers)
     cone = fan_in_cone(instances, driven, target_pins)
-
-    # keep the released gates whose logic the patched cone repeats, so that their places and wires stay
-    _, released_instances = read_netlist(args.released_netlist)
-    released_driven = drivers(released_instances)
-    released_targets = [(name, pin) for name, pin in target_pins if name not in new_registers]
-    released_cone = fan_in_cone(released_instances, released_driven, released_targets)
-    released_signature = signatures(released_instances, released_driven)
-    by_signature = {}
-    for name in sorted(released_cone):
-        master, pins = released_instances[name]
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                by_signature.setdefault(released_signature(net), name)
-    # a released gate can be kept only where the layout still holds it
-    _, layout_instances = read_netlist(args.layout)
-    by_signature = {key: name for key, name in by_signature.items() if name in layout_instances}
-    patched_signature = signatures(instances, driven)
-    kept = {}
-    for name in sorted(cone):
-        master, pins = instances[name]
-        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
-        if len(outputs) == 1 and patched_signature(outputs[0]) in by_signature:
-            kept[name] = by_signature[patched_signature(outputs[0])]
-    cone_count = len(cone)
-    cone = {name for name in cone if name not in kept}
-    print(f"stage patch: {len(kept)} of the {cone_count} cone gates repeat released gates and are kept")
     cells = sorted(cone) + sorted(new_registers)
     print(f"stage patch: {len(target_pins)} target pins, {len(cone)} cone cells, {len(new_registers)} new flops")
 
@@ -196,8 +140,6 @@ def main():
         if net not in driven:
             fail(f"net {net} has no driver")
         name, pin = driven[net]
-        if name in kept:
-            return ["old", kept[name]]
         if name in cone or name in new_registers:
             return ["new", PREFIX + net.strip("_").replace("[", "_").replace("]", "_")]
         return ["reg", name, pin]
