@@ -317,7 +317,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of both levels into
-``build/handoff/``, from the layouts that ``make signoff`` judges. The flow
+``build/handoff/``, from the layouts that ``make signoff`` judges. From release
+1.2 on, the partition's views come from the partition after the select code 31
+ECO (``make stage-eco stage-eco-views``, in ``build/stage_eco/`` and
+``build/views_eco/``), and the top's stream holds that partition in every copy.
+The top's netlist, DEF and parasitics are those of release 1.1. The flow
 steps that make each view, and what reads each view back, are given below.
 
 .. list-table::
@@ -329,32 +333,35 @@ steps that make each view, and what reads each view back, are given below.
      - Made by
      - Read back by
    * - ``adf_stage.gds``
-     - the layout of ``adf_stage``
-     - ``make stage-final``
+     - the layout of ``adf_stage`` after the code 31 ECO
+     - ``make stage-eco``, on the routed partition of ``make stage-final``
      - the top's stream step, which merges it and stops when an instance
        count differs, and the top's lvs and drc in sign-off
    * - ``adf_stage.lef``
      - the abstract of ``adf_stage``, with its pins, blockages and M6 power
-       pins
-     - ``make stage-views``
-     - the top's flow, which places and routes against it
+       pins; its outline and pins are those of release 1.1
+     - ``make stage-eco-views``
+     - the top's sign-off and its stream step (the released top was placed
+       and routed against the released abstract)
    * - ``adf_stage_slow.lib``, ``adf_stage_typical.lib``,
        ``adf_stage_fast.lib``
      - the timing views of ``adf_stage`` at SS, TT and FF, each written in a
        session of its own, in ``func`` with the scan arcs kept and without
-       port drivers
-     - ``make stage-views``
+       port drivers; the mean register clock is 0.4 to 0.8 ps later than in
+       release 1.1, and the outputs' clock-to-output arcs grow most
+       (runs/eco-2.rst)
+     - ``make stage-eco-views``
      - the top's flow and the top's sign-off, which time the top against
        them in both modes
    * - ``adf_stage.v``, ``adf_stage.spef``
      - the routed netlist of ``adf_stage`` and its extracted parasitics, one
        file for every corner, since the kit's extraction rules hold one
        corner
-     - ``make stage-views``
+     - ``make stage-eco-views``
      - flat timing, which reads them under every copy
    * - ``adf_top.gds``
      - the layout of ``adf_top`` after the die-edge strap ECO, merged with
-       the eight partition layouts
+       eight copies of the partition after the code 31 ECO
      - ``make top-eco``, on the routed top of ``make top-final``
      - the lvs and drc of the ECO's sign-off
    * - ``adf_top.v``, ``adf_top.spef``
@@ -369,8 +376,11 @@ steps that make each view, and what reads each view back, are given below.
      - sign-off, in both modes at SS and FF
 
 The views step also writes ``adf_stage_slow.latency`` and
-``adf_stage_fast.latency`` in ``build/views/``, the mean clock latency from each clock pin to the
-registers, which the top's budget pass reads. No abstract or timing view of
+``adf_stage_fast.latency`` (in ``build/views/`` and ``build/views_eco/``), the
+mean clock latency from each clock pin to the registers, which the top's budget
+pass reads. The released top was balanced to the release 1.1 latency and is not
+rebuilt, so ``make stage-eco-gate`` compares the two views and then judges
+every copy's budget margins on the ECO's netlist and parasitics. No abstract or timing view of
 ``adf_top`` is made.
 
 The macros have a typical timing view only and are timed with a 10% derate,
