@@ -98,13 +98,14 @@ signoff:
 signoff-stage:
 	signoff run signoff/adf_stage.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-stage-eco:
+signoff-stage-eco: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_DIR)/final.gds $(STAGE_ECO_SYN)/synth.v
 	signoff run signoff/adf_stage_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top:
 	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-top-eco:
+signoff-top-eco: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_VIEWS)/adf_stage.lef \
+		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(ECO_DIR)/final.gds
 	signoff run signoff/adf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

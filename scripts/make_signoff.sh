@@ -26,7 +26,7 @@ part stage-build stage-final stage-views || failed+=(stage-build)
 # Sign off the released partition while the partition's ECO, the top and its ECO are built
 part stage-signoff signoff-stage SIGNOFF_ARGS=--record > "$logs/stage-signoff.status" &
 stage_job=$!
-part eco-build views stage-eco-frozen > "$logs/eco-build.status" &
+part eco-build views stage-eco-frozen stage-eco-src > "$logs/eco-build.status" &
 build_job=$!
 wait $stage_job || failed+=(stage-signoff)
 wait $build_job || failed+=(eco-build)
@@ -40,24 +40,18 @@ gate=$?
 wait $stage_job || failed+=(stage-eco-signoff)
 cat "$logs/stage-eco-signoff.status" "$logs/stage-eco-gate.status"
 
-# Sign off the delivered top once the gate has passed, while the own checks run
-if [ $gate -eq 0 ]; then
-    part top-eco-signoff signoff-top-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-eco-signoff.status" &
-    top_job=$!
-else
-    failed+=(stage-eco-gate)
-    echo "signoff: the top is not judged, because the gate failed" > "$logs/top-eco-signoff.status"
-    top_job=""
-fi
+# Sign off the delivered top while the own checks run; a failed gate is a failure of the run, but the top
+# is still judged, so that its figures stand in the record
+[ $gate -eq 0 ] || failed+=(stage-eco-gate)
+part top-eco-signoff signoff-top-eco SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-eco-signoff.status" &
+top_job=$!
 part own-checks own-checks VT_NETLIST=build/stage/final.v SCAN_NETLIST=build/stage/final.v \
     > "$logs/own-checks.status" &
 own_job=$!
 wait $own_job || failed+=(own-checks)
 part top-vt-share vt-share VT_NETLIST=build/top_eco/final.v || failed+=(top-vt-share)
 part stage-eco-vt-share vt-share VT_NETLIST=build/stage_eco/final.v || failed+=(stage-eco-vt-share)
-if [ -n "$top_job" ]; then
-    wait $top_job || failed+=(top-eco-signoff)
-fi
+wait $top_job || failed+=(top-eco-signoff)
 cat "$logs/own-checks.status" "$logs/top-eco-signoff.status"
 
 # Show the verdicts
