@@ -4,19 +4,17 @@ Kit's deck around the code 31 ECO
 This run compared what the kit's KLayout deck marks on the routed partition
 before and after the code 31 ECO of release 1.2, in clips around every cell
 and wire that the ECO touched. The released partition was the routed
-``adf_stage`` of the main checkout's build. The ECO's partition was the one
-whose DEF has the SHA-256 ``1d317550484b57f3`` (first 16 hex digits) and whose
-stream ``cf00d13974336c0c``. The ECO was rebuilt several times during this
-run, so ``make stage-eco-deck`` copies the ECO's files first and takes them
-only as one finished run wrote them. The commands were::
+``adf_stage`` of the build, and the partition after the ECO the one of commit
+23d7613, whose DEF has the SHA-256 ``800dd605b6ce081c`` (first 16 hex digits)
+and its stream ``73264f77c09bac33`` (the stream holds its write time). The
+clean ``make signoff`` run rebuilt the same DEF. The commands were::
 
-    make stage-eco-deck DECK_RELEASED=/work/main/build/stage DECK_ECO=/work/main/build/stage_eco
-    make stage-eco-drc-cover DECK_ECO=build/deck/eco_snap DECK_WINDOWS=/work/main/build/so_stage_eco_1/drc
+    make stage-eco-deck DECK_JOBS=5 DECK_CPUS=10-14
+    make stage-eco-drc-cover DECK_WINDOWS=<sign-off's drc folder of the partition after the ECO>
 
-The first command failed at its end because the ECO's DEF changed during the
-run (to ``800dd605b6ce081c``, with no stream written for it yet). The same
-target was run again on the copied files, which reused all 104 deck runs and
-gave the counts below.
+A first run of the same target on an earlier build of the ECO
+(``1d317550484b57f3``) gave the same counts rule by rule. The run on commit
+23d7613 took 39.8 minutes on five cores.
 
 Regions and clips
 -----------------
@@ -172,6 +170,8 @@ Not checked
 
 The whole deck on the whole partition was not run. Not checked were the
 partition outside the 52 clips, markers within 0.5 um of a cut line and
-markers longer than 1 um across the overlap of two tiles, the cause of the
-GATE.S.1 markers in clip 11, and the ECO's DEF ``800dd605b6ce081c``, which
-had no stream when this run ended.
+markers longer than 1 um across the overlap of two tiles. The 22 new GATE.S.1
+markers of clip 11 lie at the west edges of two new OA332x1 cells in row 164
+(``eco31_28405`` at x = 77.436 um, next to a filler, and ``eco31_28404`` at
+x = 78.840 um, behind a one-site filler). Their cause was not traced, and they
+are not fixed in this release.
