@@ -11,22 +11,31 @@ backpressure. The field width of the crossbar is 16 bits.
 
 <img src="runs/signoff-2-top.png" width="120" alt="Merged top stream with the eight partitions, M2, M3 and the spine's M7">
 
-Both levels are signed off, and this is release 1.1. It is release 1.0 with
-one metal-only ECO on the top (`eco/`). The grid generator had drawn two
-narrow M9 straps 0.56 um apart over the channel between each die edge and the
-outer partitions, where the kit's deck wants 1.0 um (M9.S.8). The ECO runs on
-the released routed top, narrows each of those straps on its inner side so
-that each pair stands 1.02 um apart, trims their V8 vias to fit, and streams
-the top again. Every cell, every signal wire and every layer below M8 stay as
-released, and sign-off's ECO configuration holds them to it.
+This is the release 1.2 candidate, and it is not signed off. Release 1.2 adds
+one change of function, made as an ECO on the routed partition
+(`eco/code31/`): select code 31 now selects a constant-zero source that is
+valid with every header whose field enable is 1, whether chain start is 0 or
+1 (interface, *Operand and forwarded outputs*). A register of its own per
+field, `select_zero`, is ORed into the field's valid, which drives both the
+valid register and the field's clock gate in the operand and forwarded
+registers. The ECO synthesizes the patched copy with the released settings,
+copies into the routed database the fan-in cones of the 64 valid registers,
+the 64 gate enables and the 32 new flops, sweeps the old cone, places the new
+cells around the locked layout, clocks the new flops from early leaves and
+stitches them into the chains, and routes only the nets whose pins changed.
+The top keeps its release 1.1 layout and takes the partition's ECO stream and
+views in all eight copies.
 
-One `make signoff` call rebuilt both levels and the ECO from a clean checkout
-of commit d891ed1 in 54 minutes. It gave SIGNOFF PASS for `adf_stage` and for
-the top after the ECO (`adf_top_eco`), with every own check passing
-(runs/signoff-3.rst), and `signoff run --release` then passed on both
-(runs/release-1.1.rst). Release 1.1 is that commit; later commits add only
-records and documents. Release 1.0 is commit 6a959ef and still rebuilds as
-released. The table gives each target with the figure of the clean run.
+The clean `make signoff` run of commit COMMIT (runs/signoff-4.rst) gave
+SIGNOFF PASS for the released partition, but the partition after the ECO and
+the top after both ECOs stay open, for three reasons. The router moved 6,772
+nets against a goal of 6,669. After the ECO the partition's mean register
+clock is 0.8 ps later at SS, which leaves the `scan_out` setup margin of
+`u_stage6` at -0.1 ps under the one partition SDC. The kit's deck finds new
+markers on clips around the ECO, among them 22 GATE.S.1 markers at two new
+cells (runs/deck-2.rst). Each stands in `signoff/pending` or below.
+Release 1.1 (commit d891ed1) is the signed-off release, and it still
+rebuilds byte-identical (runs/inputs-1.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,31 +71,39 @@ from a report, a review or a failing test.
 What is closed: the RTL of both levels and its testbench (twelve runs, every
 run passing at 16, 32 and 64 bits, with resets held for the stated eight
 cycles and a separate probe of shorter pulses); both levels routed to GDS on
-the designed floorplan with scan at both levels; the top's grid on M8 and M9
-with M7 left to signals and its via stacks within the width rules of M6 and
-M7; the top's budget rounds, which keep every copy within the one partition
-SDC's budgets; flat timing passing in every copy in both modes at SS and FF;
-hold repaired for both modes in the flow; the die-edge M9 spacing, by the ECO
-of release 1.1, after which the kit's deck finds no marker on M8, V8 and M9 of
-the whole top (runs/eco-1.rst); one clean `make signoff` with SIGNOFF PASS
-for the partition and the top as delivered; and `signoff run --release` on
-both. The router's own commands stand behind procedures in `tools/`. Nothing
-stands in `signoff/pending`.
+the designed floorplan with scan at both levels; the top's grid on M8 and M9;
+the top's budget rounds; flat timing in every copy in both modes; the
+die-edge M9 spacing by the ECO of release 1.1 (runs/eco-1.rst); release 1.1
+signed off (runs/signoff-3.rst, runs/release-1.1.rst); every build input
+required, so that a missing view stops its step with an error that names it
+(runs/inputs-1.rst). For release 1.2: the change of function in the
+specification and the review (rows ECO2-1 to ECO2-9); the patched model and
+testbench covering every review case at every width, with a planted decode
+fault caught (`make eco-bench-widths eco-bench-fault`); the ECO on the routed
+partition, equivalent to the patched RTL (`make stage-eco-equiv`), with its
+new flops in the chains (`make stage-eco-scan-shift stage-eco-scan-shift-top`);
+and sign-off's frozen check of the ECO with every released cell in place.
 
 What is open, or was not run:
 
-- Sign-off's drc draws its windows at random: 402 of the top's 2,010
-  and 45 of the partition's 221 in the clean run. The whole kit deck was run
-  only on M4 to M9 of both layouts and on clips of the rest, since it runs for
-  hours on either (runs/deck-1.rst).
-- The kit's deck still marks, on both levels, the rules that sign-off counts
-  among the kit's own blocks' markers (M4 and M5 spacing at wire ends, the
-  AUX enclosure rules at via arrays, and rules inside library cells). The
-  integration notes list them with their counts and causes (*What the kit's
-  deck marks*). None is fixed in this release.
+- `adf_stage_eco:goals:nets_rerouted`: 6,772 nets rerouted against a goal of
+  6,669, derived before the run in the ECO's README. The router moves about
+  3,500 neighbour nets to reach the new cells' pins, and only 618 of them
+  take their released wiring back (runs/eco-2.rst).
+- `stage-eco-gate`: every copy's budget margin on the ECO's netlist and
+  parasitics is 0 ps or more but for `scan_out` setup of `u_stage6`, -0.1 ps
+  (13.2 ps in release 1.1). The partition's mean register clock is 0.8 ps
+  later at SS after the ECO. Not fixed in the partition ECO yet.
+- `adf_top_eco:levels`: open with the partition after its ECO.
+- The kit's deck on 52 clips around the ECO finds new markers: GATE.S.1 22
+  (0 before) at two new cells, and more of the M4 and M5 wire-end rules that
+  sign-off counts among stock blocks' markers (runs/deck-2.rst).
+- `signoff run --release` was run only as runs/release-1.2.rst says; with
+  items open it cannot pass.
+- Sign-off's drc draws its windows at random (45 of the partition's 221),
+  and they held about a third of the ECO's regions (runs/deck-2.rst).
 - The grid step of the top flow still draws the narrow channel straps, and
-  the ECO corrects them after routing. A rebuild of the grid folds the change
-  in.
+  the ECO of release 1.1 corrects them after routing.
 
 Known weaknesses: the budget margins of the address inputs of `u_stage0` and
 `u_stage1` are +0.1 and +0.2 ps, the thinnest of the design. Nine of the
@@ -109,8 +126,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks of both levels (lock, design, bench,
-mutants and coverage), synthesis and placement of the partition with gates on
+It runs sign-off's function checks of both levels and of the partition after
+its code 31 ECO on the patched copy (lock, design, bench, mutants and
+coverage), synthesis and placement of the partition with gates on
 unmatched constraints, unconstrained endpoints, illegal macros and unconnected
 supplies, the floorplan and scan check, the equivalence of the placed netlist
 with the RTL, the early sign-off of both levels, the scan shift, threshold
@@ -118,7 +136,9 @@ share and four-state checks, and the testbench at 16, 32 and 64 bits. The
 steps run side by side on about 10 of the machine's 15 cores, and each step
 writes its own log to `build/ci/`. CI ends with a line that counts the steps
 passed and failed; in a clean clone of commit 5599c75 it passed 16 of 16
-in 842 s.
+in 842 s. With the two steps of the ECO's function checks it has 18 steps, and
+it was not run again in a clean clone for release 1.2; the session's CI runs
+it on every landing.
 
 | target | what it builds |
 |---|---|
@@ -127,14 +147,20 @@ in 842 s.
 | `make stage-final stage-views` | the routed partition, its stream and its abstract and timing views |
 | `make top-place` | the top from floorplan to detailed placement on the partition's views |
 | `make top-final` | the routed top, with its budget rounds after routing (step `12_eco`), and its stream merged with the partition's; the partition and its views are built first when they are missing |
-| `make top-eco` | the die-edge strap ECO on the routed top, its stream, and pictures of both edges before and after, in `build/top_eco/` |
+| `make top-eco` | the die-edge strap ECO on the routed top, its stream merged with the partition after its code 31 ECO, and pictures of both edges before and after, in `build/top_eco/` |
+| `make stage-eco-src` | the patched copy of the RTL, model and testbench in `build/stage_eco/src/` |
+| `make stage-eco stage-eco-views` | the code 31 ECO on the routed partition, its stream and its views, in `build/stage_eco/` and `build/views_eco/` |
+| `make eco-bench-widths`, `make eco-bench-fault` | every testbench run of the patched copy at 16, 32 and 64 bits, and the planted decode fault that the bench must catch |
+| `make stage-eco-frozen`, `make stage-eco-equiv`, `make stage-eco-scan-shift`, `make stage-eco-scan-shift-top`, `make stage-eco-fourstate` | the ECO's own checks |
+| `make stage-eco-gate` | the partition's views before and after the ECO, then every copy's budget margins on the ECO's netlist |
+| `make stage-eco-deck`, `make stage-eco-enable-paths` | the kit's deck on clips around the ECO before and after (about 40 minutes on five cores, not part of `make signoff`), and the paths into the field clock gates |
 | `make bench-widths` | every testbench run at 16, 32 and 64 bits |
 | `make fourstate`, `make scan-shift`, `make scan-shift-top`, `make vt-share` | the project's own checks |
 | `make flat-timing`, `make top-clock-report`, `make flat-rebudget` | flat timing across both levels, the two-level clock report and each copy's budget margins |
-| `make eco-flat-timing`, `make eco-clock-report`, `make eco-flat-rebudget` | the same three on the top after the ECO |
+| `make eco-flat-timing`, `make eco-clock-report`, `make eco-flat-rebudget` | the same three on the top after its ECO with the partition after its ECO in every copy |
 | `make top-stream-picture` | a picture of the merged top stream |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/`, the top's from the ECO |
-| `make signoff` | both levels and the ECO rebuilt, the partition and the top after the ECO signed off with `signoff --record`, the top built while the partition is judged and the own checks run while the top is, with a log of each part in `build/signoff_logs/`; about an hour on this machine |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/`, the partition's from its code 31 ECO and the top's from its strap ECO |
+| `make signoff` | both levels and both ECOs rebuilt; the released partition, the partition after its ECO and the top after both ECOs signed off with `signoff --record`, the views gate run before the top is judged, and the own checks run while the top is, with a log of each part in `build/signoff_logs/`; about 80 minutes on this machine |
 
 `build/` is the output folder. Make it a link to a cache folder if you want
 results kept between checkouts.
@@ -149,7 +175,7 @@ results kept between checkouts.
 | `sim/` | simulation models of the macro and the clock-gate cell |
 | `constraints/` | the SDC of each level, both modes |
 | `flow/` | the partition's flow stages, `flow/top/` the top's and `flow/common/` the procedures that both share |
-| `eco/` | the die-edge strap ECO of release 1.1, with its own notes |
+| `eco/` | the die-edge strap ECO of release 1.1, with its own notes, and the code 31 ECO of release 1.2 (`eco/code31/` holds its patches and notes) |
 | `scripts/`, `tests/` | the project's own checks and their failing cases |
 | `signoff/`, `designs/` | sign-off configurations, limits and pending items |
 | `runs/` | the run table and a record of each run that decided something |
