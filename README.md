@@ -137,8 +137,8 @@ steps run side by side on about 10 of the machine's 15 cores, and each step
 writes its own log to `build/ci/`. CI ends with a line that counts the steps
 passed and failed; in a clean clone of commit 5599c75 it passed 16 of 16
 in 842 s. With the two steps of the ECO's function checks it has 18 steps, and
-it was not run again in a clean clone for release 1.2; the session's CI runs
-it on every landing.
+it was not run by hand in a clean clone for release 1.2, and CI runs it on
+every landing.
 
 | target | what it builds |
 |---|---|
