@@ -371,3 +371,23 @@ gives its commands, its failing paths or report lines and what followed.
      - kit deck on 52 clips: M4.S.5 5,435 to 6,627, M5.S.5 1,618 to 2,297, GATE.S.1 11 to 33 (new in one clip)
      - \-
      - deck-2
+   * - partition, select code 31 ECO on the routed layout
+     - partition
+     - patch, place, scan, repair, route, hold, final, views
+     - +2.1 ps (flow); +21.7 ps (sign-off)
+     - 0
+     - +9.5 ps (flow); +8.0 ps (sign-off)
+     - 0 (incremental)
+     - 0 (router)
+     - 5,731
+     - eco-2
+   * - both levels and both ECOs, fourth clean make signoff
+     - both
+     - sign-off of the released partition, the partition after its ECO and the top
+     - partition +50.7, after ECO +21.7, top +40.4; flat +2.1 ps
+     - 0
+     - partition +12.4, after ECO +8.0, top +6.3; flat +8.1 ps
+     - 0
+     - 0 (drc, sampled)
+     - 5,698, 5,731, 4,022
+     - signoff-4

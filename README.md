@@ -26,7 +26,7 @@ stitches them into the chains, and routes only the nets whose pins changed.
 The top keeps its release 1.1 layout and takes the partition's ECO stream and
 views in all eight copies.
 
-The clean `make signoff` run of commit COMMIT (runs/signoff-4.rst) gave
+The clean `make signoff` run of commit 1865b64 (runs/signoff-4.rst) gave
 SIGNOFF PASS for the released partition, but the partition after the ECO and
 the top after both ECOs stay open, for three reasons. The router moved 6,772
 nets against a goal of 6,669. After the ECO the partition's mean register
@@ -39,25 +39,26 @@ rebuilds byte-identical (runs/inputs-1.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition +50.7 ps, top +40.3 ps (sign-off); flat +29.0 ps | signoff-3 |
-| hold at SS and FF, both modes | slack at least 0 | partition +12.4 ps, top +6.4 ps (sign-off, FF); flat +8.1 ps at FF | signoff-3 |
-| insertion delay inside a partition | at most 350 ps | 220.7 ps at SS | signoff-3 (clock report) |
-| insertion delay from the top root | at most 595 ps | 556.6 ps at SS | signoff-3 (clock report) |
-| skew over both levels | at most 100 ps | 56.6 ps at SS | signoff-3 (clock report) |
+| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition after the ECO +21.7 ps, top +40.4 ps (sign-off); flat +2.1 ps (+29.0 in release 1.1) | signoff-4 |
+| hold at SS and FF, both modes | slack at least 0 | partition after the ECO +8.0 ps, top +6.3 ps (sign-off, FF); flat +8.1 ps at FF | signoff-4 |
+| insertion delay inside a partition | at most 350 ps | 223.4 ps at SS | signoff-4 (clock report) |
+| insertion delay from the top root | at most 595 ps | 559.3 ps at SS | signoff-4 (clock report) |
+| skew over both levels | at most 100 ps | 59.3 ps at SS | signoff-4 (clock report) |
 | address port to operand port | at most 5 cycles | 3 cycles | testbench, every run |
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
-| port budgets of one partition SDC | every copy within them | every margin 0 ps or more, smallest +0.1 ps (hold, `addr` of `u_stage0`) | signoff-3 (`flat-rebudget`) |
-| scan chains | at most 250 flops | partition 241, top 242 | signoff-3 (floorplan and scan checks) |
-| SLVT share | at most 25% of cells | partition 0.3%, top 8.8% | signoff-3 (`vt-share`) |
+| port budgets of one partition SDC | every copy within them | missed: `u_stage6` setup `scan_out` -0.1 ps; every other margin 0 ps or more | signoff-4 (`stage-eco-gate`) |
+| scan chains | at most 250 flops | partition after the ECO 244, top 242 | eco-2, signoff-3 |
+| SLVT share | at most 25% of cells | partition after the ECO 0.7%, top 8.8% | signoff-4 (`vt-share`) |
 | partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; 20,295.4 um² | signoff-3 |
 | top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | signoff-3 |
 | channels between rows | at most 10 um | 5.04 um | signoff-3 (`top-check`) |
-| static IR drop | 1.5% in each level | partition 0.56%, top 0.89% | signoff-3 |
-| lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 at each level | signoff-3 |
-| cells | 24,000 per partition and 17,000 at the top planned, 209,000 in all | partition 27,260 after synthesis and 37,962 placed; top 9,386 after synthesis and 26,640 placed; 227,238 after synthesis and 330,336 placed in all, with 64 macros placed | signoff-3 |
-| sign-off | SIGNOFF PASS at every level | partition PASS, top after the ECO PASS | signoff-3 |
+| static IR drop | 1.5% in each level | partition after the ECO 0.57%, top 0.89% | signoff-4 |
+| lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 on the patched copy | signoff-4 |
+| cells (release 1.1) | 24,000 per partition and 17,000 at the top planned, 209,000 in all | partition 27,260 after synthesis and 37,962 placed; top 9,386 after synthesis and 26,640 placed; 227,238 after synthesis and 330,336 placed in all, with 64 macros placed | signoff-3 |
+| sign-off | SIGNOFF PASS at every level | released partition PASS; partition after the ECO OPEN (`nets_rerouted` 6,772 of 6,669); top after both ECOs OPEN (`levels`) | signoff-4 |
 | kit deck on M8, V8 and M9 of the whole merged top | no M9.S.8 marker and no new marker | M9.S.8 0 (2 before the ECO), no other rule | eco-1 |
+| kit deck on clips around the partition's ECO | no new marker | missed: GATE.S.1 0 to 22 in one clip, M4.S.5 and M5.S.5 up in 27 and 26 of 52 clips | deck-2 |
 
 ## Status
 
