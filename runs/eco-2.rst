@@ -92,7 +92,19 @@ setup at FF                            +476.5 ps        +406.1 ps
 hold at FF                             +130.2 ps        +120.1 ps
 =====================================  ===============  ===============
 
-Sign-off's figures of each mode are in runs/signoff-4.rst.
+Sign-off (runs/signoff-4.rst) reads the partition after the ECO at +21.7 ps
+setup in ``func`` at SS (+50.7 ps released), +573.9 ps in ``shift`` (+574.9
+ps), and +8.0 ps hold at FF in both modes (+12.4 ps). Its frozen check passes
+with 1,106 cells added, 781 removed, none resized or moved, every released
+port, pin and clock tree sink kept but for the 32 new flops, and V0, V6 and
+M7 unchanged. Flat timing of the whole top with the partition after the ECO
+in every copy gives +2.1 ps setup at SS, on the same merge valid path, and
++8.1 ps hold at FF.
+
+The kit's deck on 52 clips around the ECO and sign-off's drc windows over them
+are in runs/deck-2.rst. The deck finds 22 new GATE.S.1 markers at two new
+cells and more M4 and M5 wire-end markers, and sign-off's 45 windows held
+about a third of the ECO's regions.
 
 The views gate
 --------------
