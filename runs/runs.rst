@@ -391,3 +391,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,698, 5,731, 4,022
      - signoff-4
+   * - release 1.2 candidate, ``--release`` on the partition after its ECO
+     - partition
+     - release bars on the clean run's build
+     - +21.7 ps (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0 (drc, sampled)
+     - 5,731
+     - release-1.2
