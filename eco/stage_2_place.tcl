@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/kit.tcl
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/open_spans.tcl
 
 read_db $stage_dir/1_patch.odb
 set block [ord::get_db_block]
@@ -74,6 +75,14 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# keep the new cells out of row spans that have no row above or below
+set open_spans [open_row_spans $block]
+set blockages {}
+foreach span $open_spans {
+  lappend blockages [odb::dbBlockage_create $block {*}$span]
+}
+puts "stage eco: [llength $open_spans] row spans without a row beside them kept free of new cells"
+
 # lock every released cell, legalize the new ones, and give the released cells their status back
 set status [dict create]
 foreach inst [$block getInsts] {
@@ -90,7 +99,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status $name]
   }
 }
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
+
+# require every new cell outside the open row spans
+set inside [cells_in_spans $new_cells $open_spans]
+if {$inside} {
+  error "stage eco: $inside new cells stand in row spans without a row beside them"
+}
 
 # hang each new load of a released register on the nearest net of that register's tree of the same polarity
 # The released layout buffered these nets for the old cone, so its buffers and inverter pairs serve the new one.

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../flow/kit.tcl
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/common/scan.tcl
 source [file dirname [info script]]/../scripts/stage_clock_report.tcl
+source [file dirname [info script]]/open_spans.tcl
 
 read_both_corners
 read_db $stage_dir/2_place.odb
@@ -83,34 +84,85 @@ foreach net [$block getNets] {
   if {!$early} {
     continue
   }
-  set xs [lmap iterm $sinks {lindex [centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $sinks {lindex [centre [$iterm getInst]] 1}]
-  lappend leaves [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $arrivals]
+  lappend leaves [list $net [lmap iterm $sinks {centre [$iterm getInst]}] $arrivals]
 }
 puts "stage eco: [llength $leaves] ungated clk leaves arrive at or before the mean at both corners"
 if {![llength $leaves]} {
   error "stage eco: no clock leaf for the new flops"
 }
 
-# clock each new flop from the nearest such leaf, at most two new flops a leaf
+# clock each new flop from the leaf that its wire delays least, one new flop a leaf
+# The leaf's wire grows by about the distance to its nearest sink, and every sink of the leaf is delayed by
+# it, so the cost is that distance times the leaf's sink count.
 set taken [dict create]
 foreach flop $new_flops {
   lassign [centre $flop] x y
   set best ""
-  set best_distance 1e30
+  set best_cost 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && (![dict exists $taken [$net getName]] || [dict get $taken [$net getName]] < 2)} {
+    lassign $leaf net places
+    if {[dict exists $taken [$net getName]]} {
+      continue
+    }
+    set nearest 1e30
+    foreach place $places {
+      lassign $place sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_place $place
+      }
+    }
+    set cost [expr {$nearest * [llength $places]}]
+    if {$cost < $best_cost} {
       set best $leaf
-      set best_distance $distance
+      set best_cost $cost
+      set best_distance $nearest
+      set best_place $nearest_place
     }
   }
-  lassign $best net leaf_x leaf_y arrivals
-  dict incr taken [$net getName]
+  if {$best eq ""} {
+    error "stage eco: no free clock leaf for [$flop getName]"
+  }
+  lassign $best net places arrivals
+  dict set taken [$net getName] 1
+  dict set sink_place [$flop getName] $best_place
   [$flop findITerm CLK] connect $net
-  puts [format "stage eco: %s on %s, %.1f um away, leaf at %.1f / %.1f ps" [$flop getName] [$net getName] \
-    $best_distance {*}$arrivals]
+  puts [format "stage eco: %s on %s, %.1f um from its nearest sink, leaf at %.1f / %.1f ps" [$flop getName] \
+    [$net getName] $best_distance {*}$arrivals]
+}
+
+# move each new flop next to its leaf's nearest sink and legalize it around the locked layout
+# Early leaves are few near the decode logic, and a leaf wire of tens of microns delays every sink of the leaf
+# by up to 9 ps. The flop's data wires grow instead, which the repair step buffers.
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+foreach flop $new_flops {
+  lassign [dict get $sink_place [$flop getName]] sink_x sink_y
+  $flop setPlacementStatus PLACED
+  $flop setLocation [expr {int($sink_x * $dbu)}] [expr {int($sink_y * $dbu)}]
+}
+set open_spans [open_row_spans $block]
+set blockages [lmap span $open_spans {odb::dbBlockage_create $block {*}$span}]
+detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+if {[cells_in_spans $new_flops $open_spans]} {
+  error "stage eco: a new flop stands in a row span without a row beside it"
+}
+foreach flop $new_flops {
+  lassign [centre $flop] x y
+  lassign [dict get $sink_place [$flop getName]] sink_x sink_y
+  puts [format "stage eco: %s placed %.1f um from its leaf's nearest sink" [$flop getName] \
+    [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
 }
 
 # read the released chains

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/kit.tcl
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/open_spans.tcl
 
 read_both_corners
 read_db $stage_dir/3_scan.odb
@@ -50,13 +51,31 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set open_spans [open_row_spans $block]
+set blockages {}
+foreach span $open_spans {
+  lappend blockages [odb::dbBlockage_create $block {*}$span]
+}
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 dict for {name placement} $status {
   set inst [$block findInst $name]
   $inst setPlacementStatus $placement
   $inst setDoNotTouch 0
 }
 check_placement -verbose
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]]} {
+    lappend moved $inst
+  }
+}
+set inside [cells_in_spans $moved $open_spans]
+if {$inside} {
+  error "stage eco: $inside new or repair cells stand in row spans without a row beside them"
+}
 
 # record the repair cells and their nets
 set record [open $stage_dir/cells_repair.txt w]

@@ -50,22 +50,34 @@ $(STAGE_ECO_DIR)/$(1).odb: eco/stage_$(1).tcl $(2) $(STAGE_COMMON)
 endef
 
 $(eval $(call stage_eco_step,1_patch,$(STAGE_DIR)/final.odb $(STAGE_ECO_DIR)/patch.tcl))
-$(eval $(call stage_eco_step,2_place,$(STAGE_ECO_DIR)/1_patch.odb))
-$(eval $(call stage_eco_step,3_scan,$(STAGE_ECO_DIR)/2_place.odb $(STAGE_DIR)/scan_chains.txt flow/common/scan.tcl))
-$(eval $(call stage_eco_step,4_repair,$(STAGE_ECO_DIR)/3_scan.odb $(STAGE_SDC)))
+$(eval $(call stage_eco_step,2_place,$(STAGE_ECO_DIR)/1_patch.odb eco/open_spans.tcl))
+$(eval $(call stage_eco_step,3_scan,$(STAGE_ECO_DIR)/2_place.odb $(STAGE_DIR)/scan_chains.txt flow/common/scan.tcl eco/open_spans.tcl))
+$(eval $(call stage_eco_step,4_repair,$(STAGE_ECO_DIR)/3_scan.odb $(STAGE_SDC) eco/open_spans.tcl))
 # list the nets whose pins the ECO changed, which alone the route step routes again
 $(STAGE_ECO_DIR)/nets_changed.txt: eco/stage_changed_nets.py $(STAGE_ECO_DIR)/4_repair.odb $(STAGE_DIR)/final.v
 	@$(PYTHON_EXE) eco/stage_changed_nets.py --released $(STAGE_DIR)/final.v --patched $(STAGE_ECO_DIR)/4_repair.v --out $@
 $(eval $(call stage_eco_step,5_route,$(STAGE_ECO_DIR)/4_repair.odb $(STAGE_ECO_DIR)/nets_changed.txt $(STAGE_SDC) $(STAGE_REPORTS)))
 
-# give the nets that the router moved their released wiring back where it stays clean, then take the DEF back in
-$(STAGE_ECO_DIR)/5_hold.def: eco/stage_hold_nets.py eco/stage_hold_check.tcl $(STAGE_ECO_DIR)/5_route.odb $(STAGE_DIR)/final.def
+# list the changed nets near the setup limit, which the hold step routes again only as a last resort
+STAGE_ECO_CRITICAL_MARGIN ?= 40
+$(STAGE_ECO_DIR)/nets_critical.txt: eco/stage_critical_nets.tcl $(STAGE_ECO_DIR)/5_route.odb $(STAGE_SDC)
+	@$(STAGE_ECO_ENV) CRITICAL_MARGIN=$(STAGE_ECO_CRITICAL_MARGIN) OUT=$@ $(PNR) eco/stage_critical_nets.tcl \
+		> $(STAGE_ECO_DIR)/nets_critical.log 2>&1 || (tail -10 $(STAGE_ECO_DIR)/nets_critical.log; rm -f $@; false)
+	@grep '^stage eco:' $(STAGE_ECO_DIR)/nets_critical.log
+
+# give the nets that the router moved their released wiring back, and route the nets in their way again
+$(STAGE_ECO_DIR)/5_hold.def: eco/stage_hold_nets.py eco/stage_hold_check.tcl eco/stage_hold_reroute.tcl \
+		$(STAGE_ECO_DIR)/5_route.odb $(STAGE_DIR)/final.def $(STAGE_ECO_DIR)/nets_critical.txt
 	@echo "stage eco: 5_hold"
+	@rm -rf $(STAGE_ECO_DIR)/hold
 	@$(PYTHON_EXE) eco/stage_hold_nets.py --released $(STAGE_DIR)/final.def --routed $(STAGE_ECO_DIR)/5_route.def \
-		--changed $(STAGE_ECO_DIR)/nets_changed.txt --work $(STAGE_ECO_DIR)/hold \
-		--check "env $(STAGE_ECO_ENV) $(PNR) eco/stage_hold_check.tcl" --out $@ > $(STAGE_ECO_DIR)/5_hold.log 2>&1 \
-		|| (tail -10 $(STAGE_ECO_DIR)/5_hold.log; rm -f $@; false)
-	@grep '^stage hold nets:' $(STAGE_ECO_DIR)/5_hold.log
+		--changed $(STAGE_ECO_DIR)/nets_changed.txt --critical $(STAGE_ECO_DIR)/nets_critical.txt \
+		--work $(STAGE_ECO_DIR)/hold \
+		--check "env $(STAGE_ECO_ENV) $(PNR) eco/stage_hold_check.tcl" \
+		--reroute "env $(STAGE_ECO_ENV) $(PNR) eco/stage_hold_reroute.tcl" \
+		--out $@ > $(STAGE_ECO_DIR)/hold_nets.log 2>&1 \
+		|| (tail -10 $(STAGE_ECO_DIR)/hold_nets.log; rm -f $@; false)
+	@grep '^stage hold nets:' $(STAGE_ECO_DIR)/hold_nets.log
 $(eval $(call stage_eco_step,5_hold,$(STAGE_ECO_DIR)/5_hold.def))
 
 # fill, check and write the patched partition, then stream it
