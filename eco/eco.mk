@@ -45,8 +45,8 @@ top-eco: $(ECO_DIR)/final.gds $(ECO_PICTURES)
 ECO_FLAT_DIR ?= $(ECO_DIR)/flat
 ECO_FLAT_INPUTS = $(ECO_DIR)/final.odb $(ECO_STAGE_NETLIST) $(ECO_STAGE_SPEF) \
 	$(filter-out $(TOP_DIR)/final.odb $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF),$(FLAT_INPUTS))
-eco-flat-timing eco-flat-rebudget eco-clock-report: TOP_STAGE_NETLIST = $(ECO_STAGE_NETLIST)
-eco-flat-timing eco-flat-rebudget eco-clock-report: TOP_STAGE_SPEF = $(ECO_STAGE_SPEF)
+eco-flat-timing eco-flat-rebudget eco-flat-rebudget-pinned eco-clock-report: TOP_STAGE_NETLIST = $(ECO_STAGE_NETLIST)
+eco-flat-timing eco-flat-rebudget eco-flat-rebudget-pinned eco-clock-report: TOP_STAGE_SPEF = $(ECO_STAGE_SPEF)
 
 .PHONY: eco-flat-timing eco-flat-rebudget eco-clock-report
 eco-flat-timing: $(ECO_FLAT_INPUTS) scripts/flat/flat_timing.tcl
@@ -70,3 +70,24 @@ eco-clock-report: $(ECO_FLAT_INPUTS) scripts/clock/clock_report.tcl
 	@mkdir -p $(ECO_FLAT_DIR)
 	@echo "clock report after the ECO: clk at both levels"
 	@$(call clock_run,$(ECO_FLAT_DIR)/clock.log,$(ECO_DIR)/final.spef)
+
+# Budget margins after the ECO with the top's clk reference held at the register that the released flat
+# design gives it. The top's constraints take the register whose clock is nearest the mean of every register,
+# and the copies' registers count in that mean, so a shift of half a picosecond in the partition picks another
+# register, whose common clock path with each copy differs by up to 13 ps. This report shows the margins
+# that the ECO leaves under the released choice. It judges nothing.
+ECO_PINNED_DIR ?= $(ECO_DIR)/flat_pinned
+ECO_CORE_REFERENCE ?= u_stage4/u_profile_table.profile\\[1\\].field\\[11\\].select\\[1\\]$$_DFFE_PP_/CLK
+.PHONY: eco-flat-rebudget-pinned
+eco-flat-rebudget-pinned: $(ECO_FLAT_INPUTS) scripts/flat/outside_delays.tcl $(TOP_SDC)
+	@mkdir -p $(ECO_PINNED_DIR)
+	@sed 's|^set core \[at_mean_arrival clk\]$$|set core [list -clock clk -reference_pin [get_pins {$(ECO_CORE_REFERENCE)}]]|' \
+		$(TOP_SDC) > $(ECO_PINNED_DIR)/adf_top.sdc
+	@grep -q '^set core \[list -clock clk -reference_pin' $(ECO_PINNED_DIR)/adf_top.sdc \
+		|| (echo "eco pinned: the top's clk reference line was not found"; false)
+	@echo 'outside delays after the ECO with the clk reference at $(ECO_CORE_REFERENCE)'
+	@$(call flat_env,$(ECO_DIR)/final.spef,$(ECO_PINNED_DIR)/adf_top.sdc) FLAT_DIR=$(ECO_PINNED_DIR) $(PNR) \
+		scripts/flat/outside_delays.tcl > $(ECO_PINNED_DIR)/outside_delays.log 2>&1; \
+		sed -n '/^budget margin against/,/^partition copy/p' $(ECO_PINNED_DIR)/outside_delays.log; \
+		grep '^budget margins:' $(ECO_PINNED_DIR)/outside_delays.log; \
+		grep -q '^outside delays: done' $(ECO_PINNED_DIR)/outside_delays.log

@@ -108,12 +108,18 @@ $(STAGE_ECO_VIEWS)/adf_stage_%.lib: flow/views.tcl $(STAGE_ECO_DIR)/final.odb $(
 	@$(STAGE_ECO_VIEWS_ENV) VIEW=$* $(PNR) flow/views.tcl > $(STAGE_ECO_VIEWS)/$*.log 2>&1 \
 		|| (tail -20 $(STAGE_ECO_VIEWS)/$*.log; false)
 
+STAGE_ECO_RECORDS := $(foreach step,patch place repair route,$(STAGE_ECO_DIR)/cells_$(step).txt)
+
+# draw the partition after its ECO, its new cells in red and new flops in blue
+$(STAGE_ECO_DIR)/final.png: eco/stage_picture.py $(STAGE_ECO_DIR)/final.def $(STAGE_ECO_RECORDS)
+	@$(PYTHON_EXE) eco/stage_picture.py --def $(STAGE_ECO_DIR)/final.def --records $(STAGE_ECO_RECORDS) \
+		--macro-lef $(STAGE_PLATFORM)/lef/fakeram_256x64.lef --out $@
+
 .PHONY: stage-eco stage-eco-views
 stage-eco: $(STAGE_ECO_DIR)/final.gds
 stage-eco-views: $(STAGE_ECO_VIEWS)/adf_stage.lef $(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast)
 
 # write the frozen table from the ECO's cell records and require the committed one to equal it
-STAGE_ECO_RECORDS := $(foreach step,patch place repair route,$(STAGE_ECO_DIR)/cells_$(step).txt)
 .PHONY: stage-eco-frozen
 stage-eco-frozen: eco/stage_frozen.py $(STAGE_ECO_DIR)/final.odb
 	@$(PYTHON_EXE) eco/stage_frozen.py --records $(STAGE_ECO_RECORDS) --out $(STAGE_ECO_DIR)/frozen.toml

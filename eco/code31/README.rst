@@ -72,25 +72,49 @@ Steps
    neighbours, legalizes them with every released cell locked, hangs each new
    load of a released register on the nearest net of that register's tree of
    the same polarity, preferring the nets that lost a pin to the old cone, and
-   sweeps the tree cells left with no load.
-#. ``stage_3_scan.tcl`` clocks each new flop from the nearest ungated ``clk``
-   leaf whose flops arrive at or before the partition's mean register clock
-   at SS and FF, two new flops a leaf at most, and puts it in front of the
-   nearest chained flop whose chain has room. The chains grow from 240 or 241
-   to at most 244 flops, within 250.
+   sweeps the tree cells left with no load. New cells stay out of row spans
+   that have no row above or below (see *Row ends* below).
+#. ``stage_3_scan.tcl`` clocks each new flop from an ungated ``clk`` leaf
+   whose flops arrive at or before the partition's mean register clock at SS
+   and FF, one new flop a leaf. Of those leaves it takes the one whose wire
+   would grow least, weighted by the leaf's sink count, and moves the flop
+   next to that leaf's nearest sink. Each new flop goes in front of the
+   nearest chained flop whose chain has room. The chains grow from 240 or
+   241 to at most 244 flops, within 250.
 #. ``stage_4_repair.tcl`` repairs slew, load and setup with every released
    cell held, leaving 40 ps of setup margin for the route.
 #. ``stage_changed_nets.py`` lists the nets whose pins changed, and
    ``stage_5_route.tcl`` routes them incrementally and repairs timing after
    the route, again with every released cell held in size and place.
-#. ``stage_hold_nets.py`` gives each net that the router moved without a
-   change of its pins its released wiring back, and takes back the router's
-   wiring of every such net that a DRC check then finds in a violation,
-   until the check is clean. ``stage_5_hold.tcl`` reads the result.
+   ``stage_critical_nets.tcl`` then lists the changed nets within 40 ps of
+   the setup limit.
+#. ``stage_hold_nets.py`` gives every net that the router moved without a
+   change of its pins its released wiring back and checks the layout. The
+   nets in violations are routed again by ``stage_hold_reroute.tcl`` with
+   every other net held as a special net, in rounds until the layout is
+   clean. Of the nets in each violation the moved nets are freed first, then
+   the changed nets, the clock nets and last the critical changed nets. Held
+   clock wires on M4 to M6 get a halo of obstruction that keeps the rerouted
+   nets at the clock rule's double spacing, which the router keeps only
+   from regular nets. Where the router is left with violations among free
+   nets alone, the held nets that pass within 1 um are freed as well.
+   ``stage_5_hold.tcl`` reads the result.
 #. ``stage_6_final.tcl`` fills, checks and writes the database, DEF and
    netlist, and the released stream script streams it. ``make
    stage-eco-views`` writes the views into ``build/views_eco``, which the
    released top's build never reads.
+
+Row ends
+--------
+
+OA332x1 draws the dummy gate at one of its edges 1.5 nm shorter than the
+others, and relies on the cell in the next row to extend it. Where the row
+above or below is missing, as over the macros and at the die's top and
+bottom rows, the kit's deck measures a gate pitch of 108 nm there and marks
+GATE.S.1 along the cell's height. The released layout has one such cell
+(``_45343_``, 11 markers, which sign-off does not flag). ``open_spans.tcl``
+lists the row spans without a neighbouring row, and the place, scan and
+repair steps legalize new cells with placement blockages over them.
 
 Layers
 ------
