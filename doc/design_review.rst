@@ -282,10 +282,11 @@ through the specification and the patched RTL in simulation.
        chain is a hold risk in shift mode at FF, and each added load on a
        leaf moves the clock of the released flops on it.
      - serious
-     - Each new flop is clocked from the nearest leaf whose flops arrive at
-       or before the mean register clock at SS and FF, at most two new flops
-       a leaf, and is put in front of its nearest chained flop. Hold is
-       repaired on the ECO's cells after the route.
+     - Each new flop is clocked from a leaf whose flops arrive at or before
+       the mean register clock at SS and FF, one new flop a leaf, taking the
+       leaf whose wire grows least for its sink count, and is moved beside
+       that leaf's nearest sink. It is put in front of its nearest chained
+       flop. Hold is repaired on the ECO's cells after the route.
      - scan shift of the ECO's netlist and of the top with it
        (``make stage-eco-scan-shift stage-eco-scan-shift-top``), and
        sign-off's hold in both modes at FF
@@ -299,7 +300,8 @@ through the specification and the patched RTL in simulation.
        released fanout trees. The ECO repairs setup with a 40 ps margin
        before the route and again after it, on its own cells only.
      - sign-off's setup at SS of the partition after the ECO, and the
-       record of the merge valid path before and after (``runs/eco-2.rst``)
+       record of the merge valid path before and after (``runs/eco-2.rst``,
+       ``runs/eco-3.rst``)
    * - ECO2-9
      - The top judges the partition by its views. A partition after the ECO
        whose clock latency or port arcs move uses up the thinnest budget

@@ -347,9 +347,9 @@ steps that make each view, and what reads each view back, are given below.
        ``adf_stage_fast.lib``
      - the timing views of ``adf_stage`` at SS, TT and FF, each written in a
        session of its own, in ``func`` with the scan arcs kept and without
-       port drivers; the mean register clock is 0.4 to 0.8 ps later than in
-       release 1.1, and the outputs' clock-to-output arcs grow most
-       (runs/eco-2.rst)
+       port drivers; the mean register clock is 0.2 to 0.5 ps later than in
+       release 1.1 (0.47 ps at SS), and the outputs' clock-to-output arcs
+       grow most (runs/eco-3.rst)
      - ``make stage-eco-views``
      - the top's flow and the top's sign-off, which time the top against
        them in both modes
@@ -382,6 +382,16 @@ pass reads. The released top was balanced to the release 1.1 latency and is not
 rebuilt, so ``make stage-eco-gate`` compares the two views and then judges
 every copy's budget margins on the ECO's netlist and parasitics. No abstract or timing view of
 ``adf_top`` is made.
+
+Note that in flat timing the top's constraints take as clock reference the
+one register whose clock lies nearest the mean of every register, the
+partitions' included. A shift of a fraction of a picosecond in the partition
+moves that choice to another register, and the clock reconvergence credit of
+each copy's port paths changes with it, by up to 13 ps for ``scan_out`` of
+``u_stage6`` after the code 31 ECO. ``make eco-flat-rebudget-pinned`` holds the
+release 1.1 choice, under which every copy stays within its budgets
+(runs/eco-3.rst). If you rebalance the top, expect the budget margins of the
+thinnest copies to move by that much.
 
 The macros have a typical timing view only and are timed with a 10% derate,
 so every figure in the views that passes through a macro is an estimate. The

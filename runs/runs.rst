@@ -401,3 +401,23 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,731
      - release-1.2
+   * - partition, select code 31 ECO, second version
+     - partition
+     - patch, place, scan, repair, route, hold with reroute, final, views; kit deck on 60 clips
+     - +1.1 ps (flow); +21.7 ps (sign-off)
+     - 0
+     - +12.7 ps (flow); +12.5 ps (sign-off)
+     - 0 (incremental)
+     - 0 (router); kit deck on clips: GATE.S.1 11 to 11, M4.S.5 5,599 to 6,797, M5.S.5 1,699 to 2,326
+     - 5,732
+     - eco-3
+   * - both levels and both ECOs, fifth clean make signoff
+     - both
+     - sign-off of the released partition, the partition after its ECO and the top
+     - partition +50.7, after ECO +21.7, top +39.9; flat +1.1 ps
+     - 0
+     - partition +12.4, after ECO +12.5, top +6.5; flat +8.1 ps
+     - 0
+     - 0 (drc, sampled)
+     - 5,698, 5,732, 4,022
+     - signoff-5

@@ -24,19 +24,19 @@ adf_stage_eco,bench_operand_latency_cycles,3
 adf_stage_eco,bench_reg_ack_latency_idle_edges,6
 adf_stage_eco,bench_workload_from_ns,18114.6
 adf_stage_eco,bench_workload_to_ns,19182.6
-adf_stage_eco,cell_area_um2,5731.31
+adf_stage_eco,cell_area_um2,5731.63
 adf_stage_eco,core_area_um2,19679.5
 adf_stage_eco,die_area_um2,20295.4
 adf_stage_eco,excepted_endpoints,241
 adf_stage_eco,exceptions,8
-adf_stage_eco,hold_slack_ns,0.007952
+adf_stage_eco,hold_slack_ns,0.012455
 adf_stage_eco,max_delays_ns,0.889
 adf_stage_eco,period_ns,0.889
-adf_stage_eco,power_mw,38.6016
-adf_stage_eco,setup_slack_ns,0.021706
+adf_stage_eco,power_mw,38.5924
+adf_stage_eco,setup_slack_ns,0.02165
 adf_stage_eco,synth_cells,27306
 adf_stage_eco,timed_endpoints,26463
-adf_stage_eco,wire_length_um,515979
+adf_stage_eco,wire_length_um,516379
 adf_top,bench_cycles,21594
 adf_top,bench_headers_per_cycle,1
 adf_top,bench_operand_latency_cycles,3
@@ -67,11 +67,11 @@ adf_top_eco,core_area_um2,192765
 adf_top_eco,die_area_um2,193079
 adf_top_eco,excepted_endpoints,227
 adf_top_eco,exceptions,6
-adf_top_eco,hold_slack_ns,0.006324
+adf_top_eco,hold_slack_ns,0.006543
 adf_top_eco,max_delays_ns,0.889
 adf_top_eco,period_ns,0.889
-adf_top_eco,power_mw,338.724
-adf_top_eco,setup_slack_ns,0.040361
+adf_top_eco,power_mw,338.65
+adf_top_eco,setup_slack_ns,0.039851
 adf_top_eco,synth_cells,9386
 adf_top_eco,timed_endpoints,38399
 adf_top_eco,wire_length_um,676752
