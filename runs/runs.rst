@@ -421,3 +421,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,698, 5,732, 4,022
      - signoff-5
+   * - release 1.2, ``--release`` on both ECO configurations
+     - partition after its ECO, top after both ECOs
+     - sign-off, PASS
+     - +21.7, +39.9
+     - 0
+     - +12.5, +6.5
+     - 0
+     - 0 (drc, sampled)
+     - 5,732, 4,022
+     - release-1.2
