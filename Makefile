@@ -10,6 +10,7 @@ include eco/eco.mk
 include eco/stage_eco.mk
 include eco/code31/checks.mk
 include eco/deck.mk
+include eco/top_timing.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
@@ -69,18 +70,18 @@ bench-widths:
 	done; \
 	exit $$failed
 
-# Hand-off views of both levels: the partition after its code 31 ECO and the top after its strap ECO
+# Hand-off views of both levels: the partition after its code 31 ECO and the top after its timing ECO
 HANDOFF := build/handoff
 HANDOFF_STAGE_VIEWS := $(addprefix $(STAGE_ECO_VIEWS)/,adf_stage.lef adf_stage_slow.lib adf_stage_typical.lib \
 	adf_stage_fast.lib adf_stage.v adf_stage.spef)
 .PHONY: views
-views: $(HANDOFF_STAGE_VIEWS) $(STAGE_ECO_DIR)/final.gds top-eco $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+views: $(HANDOFF_STAGE_VIEWS) $(STAGE_ECO_DIR)/final.gds $(TIMING_DIR)/final.gds $(TIMING_DIR)/final.v $(TIMING_DIR)/final.spef
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_STAGE_VIEWS) $(HANDOFF)/
 	cp $(STAGE_ECO_DIR)/final.gds $(HANDOFF)/adf_stage.gds
-	cp $(ECO_DIR)/final.v $(HANDOFF)/adf_top.v
-	cp $(ECO_DIR)/final.spef $(HANDOFF)/adf_top.spef
-	cp $(ECO_DIR)/final.gds $(HANDOFF)/adf_top.gds
+	cp $(TIMING_DIR)/final.v $(HANDOFF)/adf_top.v
+	cp $(TIMING_DIR)/final.spef $(HANDOFF)/adf_top.spef
+	cp $(TIMING_DIR)/final.gds $(HANDOFF)/adf_top.gds
 	cp constraints/adf_stage.sdc constraints/adf_top.sdc $(HANDOFF)/
 	@echo "views: written to $(HANDOFF)"
 
@@ -91,7 +92,7 @@ OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate 
 	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
 	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths \
 	$(STAGE_ECO_CHECKS)
-.PHONY: signoff signoff-stage signoff-stage-eco signoff-top signoff-top-eco own-checks
+.PHONY: signoff signoff-stage signoff-stage-eco signoff-top signoff-top-eco signoff-top-timing own-checks
 signoff:
 	scripts/make_signoff.sh
 
@@ -107,5 +108,9 @@ signoff-top:
 signoff-top-eco: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_VIEWS)/adf_stage.lef \
 		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(ECO_DIR)/final.gds
 	signoff run signoff/adf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-top-timing: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_VIEWS)/adf_stage.lef \
+		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(TIMING_DIR)/final.gds
+	signoff run signoff/adf_top_timing.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

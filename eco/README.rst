@@ -88,3 +88,76 @@ repeat the flat checks on the changed top's parasitics.
 
 The grid step of the top flow is left as released. A later rebuild of the
 top's grid folds the change in, as the power grid section of the plan says.
+
+Timing ECO of the top
+=====================
+
+This ECO starts from the routed top after its strap ECO and changes only the
+top's cells beside partition pins whose budget margin, under the top's own
+clock references, is below 2 ps. Every copy holds the partition after the code
+31 ECO. ``make top-timing`` builds it into ``build/top_timing``.
+
+References
+----------
+
+The top's constraints count every port budget from one register of each
+clock, the one whose clock lies nearest the mean of the top's own registers.
+The top's sign-off reads each mode and corner in a session of its own, so the
+choice can differ by corner. ``make build/top_eco/references.txt`` writes the
+register for both clocks in each mode and corner, from one OpenROAD session a
+mode and corner with the partition's timing views, the top's wires extracted
+with the kit's via resistances, and the flops' views with the clock gates'
+enable condition taken off the clock arc, as sign-off reads them. The budget
+checks of this ECO read that file one corner at a time and print the
+registers they use.
+
+Rounds
+------
+
+Each round first measures every copy's budget margins in four flat sessions
+(func and shift, setup at SS and hold at FF) under its start's references and
+lists the pins below 2 ps. It then tries, for the top cell that serves each
+such pin alone, every cell of the same footprint (``BUFx2`` and ``HB2xp67``,
+``BUFx4f`` and ``BUFx5``, and so on, in each threshold flavour), in one
+session a mode and corner. A swap moves no cell and leaves no gap.
+
+1. Round 1 swaps where a swap brings the pin to 2 ps in every session. At the
+   short inputs that no swap serves it then tries one ``HB1xp67`` delay cell
+   in front of the pin, and adds the one whose worst margin is largest where
+   it reaches 2 ps. The delay cells are placed in the gaps of the rows with
+   every other cell locked, the fillers are placed again, and the changed nets
+   are routed with every other net held.
+2. Round 2 plans again on the layout of round 1, under that layout's own
+   references, with swaps alone. Swaps keep every wire, so they keep the
+   references too.
+
+Goals
+-----
+
+The goals of ``signoff/adf_top_timing.toml`` come from the two plans and from
+the lists of changed nets that the swap steps write, before sign-off ran:
+
+==================  =====  ==============================================
+Figure              Goal   Source
+==================  =====  ==============================================
+``cells_added``     214    delay cells in front of the short inputs that
+                           no swap serves in round 1
+``cells_resized``   478    cells that either round swaps (101 and 377,
+                           each counted once)
+``cells_removed``   0      the ECO removes no cell
+``cells_moved``     0      no released cell moves
+``nets_rerouted``   560    the nets of the swapped and added cells whose
+                           pins move
+==================  =====  ==============================================
+
+Checks
+------
+
+``make top-timing-gate`` judges every copy of the top after this ECO at 2 ps.
+``make top-timing-before`` gives the same table for the top after the strap
+ECO, and ``make top-timing-references-report`` gives it, for the record only,
+under the flat picks of release 1.1 and 1.2. ``make
+top-timing-references-cases`` shows the judged sessions stopping on a missing
+reference file, a missing entry and a register that the design does not hold.
+After the top's sign-off, ``make top-timing-references-match`` holds the
+reference file to the registers that sign-off's sessions took.

@@ -23,10 +23,11 @@ part() {
 # Build the partition and its views
 part stage-build stage-final stage-views || failed+=(stage-build)
 
-# Sign off the released partition while the partition's ECO, the top and its ECO are built
+# Sign off the released partition while the partition's ECO, the top and its two ECOs are built
 part stage-signoff signoff-stage SIGNOFF_ARGS=--record > "$logs/stage-signoff.status" &
 stage_job=$!
-part eco-build views stage-eco-frozen stage-eco-src > "$logs/eco-build.status" &
+part eco-build top-eco views stage-eco-frozen stage-eco-src build/top_timing/references.txt \
+    > "$logs/eco-build.status" &
 build_job=$!
 wait $stage_job || failed+=(stage-signoff)
 wait $build_job || failed+=(eco-build)
@@ -54,8 +55,19 @@ part stage-eco-vt-share vt-share VT_NETLIST=build/stage_eco/final.v || failed+=(
 wait $top_job || failed+=(top-eco-signoff)
 cat "$logs/own-checks.status" "$logs/top-eco-signoff.status"
 
+# Sign off the top after its timing ECO while its own checks run, then hold the reference file to the
+# references that this sign-off took
+part top-timing-signoff signoff-top-timing SIGNOFF_CORES=8 SIGNOFF_ARGS=--record > "$logs/top-timing-signoff.status" &
+timing_job=$!
+part top-timing-checks -k top-timing-checks > "$logs/top-timing-checks.status" || failed+=(top-timing-checks)
+part top-timing-vt-share vt-share VT_NETLIST=build/top_timing/final.v || failed+=(top-timing-vt-share)
+wait $timing_job || failed+=(top-timing-signoff)
+cat "$logs/top-timing-checks.status" "$logs/top-timing-signoff.status"
+part top-timing-references-match top-timing-references-match || failed+=(top-timing-references-match)
+
 # Show the verdicts
-grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/stage-eco-signoff.log" "$logs/top-eco-signoff.log"
+grep -h '^SIGNOFF ' "$logs/stage-signoff.log" "$logs/stage-eco-signoff.log" "$logs/top-eco-signoff.log" \
+    "$logs/top-timing-signoff.log"
 echo "signoff: took $(( (SECONDS - start) / 60 )) min"
 if [ ${#failed[@]} -gt 0 ]; then
     echo "signoff: failed: ${failed[*]}"

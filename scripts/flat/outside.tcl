@@ -2,22 +2,31 @@
 
 source [file dirname [info script]]/port_paths.tcl
 
-# read the partition budgets of the functional mode from its constraints, with the clock periods and
-# uncertainties that the outside delays need
-proc read_partition_budgets {sdc} {
+# read a mode's partition budgets from its constraints, with the clock periods and uncertainties that the
+# outside delays need
+# The shift mode gives every port one -max budget, and the scan inputs take their setup check there.
+proc read_partition_budgets {sdc {mode func}} {
   global budget_names budgets min_budgets hold_only_groups periods uncertainty hold_uncertainty
   set budget_names {addr addr_in op op_out fwd_in fwd_in fwd_out fwd_out rst_n rst_in reg_in reg_in reg_out reg_out
     scan_in scan_in_core scan_out scan_out_core}
   set file [open $sdc]
   set text [read $file]
   close $file
+  set shift_names {}
+  if {$mode eq "shift"} {
+    if {![regexp {\n\s*foreach budget \{([^\}]*)\} \{\s*set \$budget ([0-9.]+)\s*\}} $text -> shift_names shift_value]} {
+      error "no shift mode budgets in $sdc"
+    }
+  }
   # A group without a -min variable has the constraints' literal 0. The scan inputs have no -max budget in
   # the functional mode, whose setup check they do not take.
   set budgets [dict create]
   set min_budgets [dict create]
-  set hold_only_groups {scan_in}
+  set hold_only_groups [expr {$mode eq "shift" ? {} : {scan_in}}]
   foreach {group variable} $budget_names {
-    if {[regexp "\n\\s*set $variable (\[0-9.\]+)\n" $text -> value]} {
+    if {$variable in $shift_names} {
+      dict set budgets $group $shift_value
+    } elseif {[regexp "\n\\s*set $variable (\[0-9.\]+)\n" $text -> value]} {
       dict set budgets $group $value
     } elseif {$group ni $hold_only_groups} {
       error "no budget $variable in $sdc"

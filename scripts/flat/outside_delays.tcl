@@ -3,14 +3,22 @@
 set script_dir [file dirname [info script]]
 source $script_dir/flat_design.tcl
 
-# Setup budgets come from the slow corner, hold budgets from the fast one.
+# Setup budgets come from the slow corner, hold budgets from the fast one. A session of one corner
+# measures only that corner's budgets, in the mode that ADF_MODE names.
 set slow ss
 set fast ff
-set out_file $::env(FLAT_DIR)/outside_delays.tsv
-read_flat_design func
+set mode func
+if {[info exists ::env(ADF_MODE)] && $::env(ADF_MODE) ne ""} {
+  set mode $::env(ADF_MODE)
+}
+read_flat_design $mode
+set one_corner [expr {[llength $flat_corners] == 1}]
+set measured $flat_corners
+set tag [expr {$one_corner ? "_${mode}_[lindex $flat_corners 0]" : ""}]
+set out_file $::env(FLAT_DIR)/outside_delays$tag.tsv
 
 source $script_dir/outside.tcl
-read_partition_budgets $::env(STAGE_SDC)
+read_partition_budgets $::env(STAGE_SDC) $mode
 
 set levels [dict create]
 foreach clock {clk reg_clk} {
@@ -24,10 +32,11 @@ set out [open $out_file w]
 puts $out "copy\tgroup\tpin\toutside_max_ps\toutside_min_ps"
 set largest_seen [dict create]
 set smallest_seen [dict create]
+set pin_margins {}
 foreach copy [partition_copies] {
   set chains [llength [get_pins $copy/scan_in*]]
   foreach clock {clk reg_clk} {
-    foreach corner [list $slow $fast] {
+    foreach corner $measured {
       dict set means $clock $corner [register_means [dict get $levels $clock $copy] $corner $clock]
     }
   }
@@ -38,24 +47,77 @@ foreach copy [partition_copies] {
     }
     set clock [group_clock $group]
     set largest ""
-    if {$group ni $hold_only_groups} {
+    if {$group ni $hold_only_groups && $slow in $measured} {
       set largest [setup_outside $pin $slow $clock [dict get $means $clock $slow]]
     }
-    set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
+    set smallest ""
+    if {$fast in $measured} {
+      set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
+    }
     if {$largest eq "" && $smallest eq ""} {
       continue
     }
     puts $out [format "%s\t%s\t%s\t%s\t%s" $copy $group [get_full_name $pin] \
       [expr {$largest eq "" ? "-" : [format %.1f $largest]}] [expr {$smallest eq "" ? "-" : [format %.1f $smallest]}]]
+    if {$one_corner} {
+      if {$largest ne ""} {
+        lappend pin_margins [list $copy $group [get_full_name $pin] setup [expr {[dict get $budgets $group] - $largest}]]
+      }
+      if {$smallest ne ""} {
+        lappend pin_margins [list $copy $group [get_full_name $pin] hold [expr {$smallest - [dict get $min_budgets $group]}]]
+      }
+    }
     if {$largest ne "" && (![dict exists $largest_seen $group $copy] || $largest > [dict get $largest_seen $group $copy])} {
       dict set largest_seen $group $copy $largest
+      dict set largest_pin $group $copy [get_full_name $pin]
     }
     if {$smallest ne "" && (![dict exists $smallest_seen $group $copy] || $smallest < [dict get $smallest_seen $group $copy])} {
       dict set smallest_seen $group $copy $smallest
+      dict set smallest_pin $group $copy [get_full_name $pin]
     }
   }
 }
 close $out
+
+# In a session of one corner, write each copy's worst margin by group and check for the budget gate.
+# Setup: the budget less the largest delay. Hold: the smallest delay less the -min budget.
+if {$one_corner} {
+  set corner [lindex $flat_corners 0]
+  set margins_file $::env(FLAT_DIR)/margins$tag.tsv
+  set file [open $margins_file w]
+  dict for {clock pin} $flat_references {
+    puts $file "# reference $clock $pin"
+  }
+  puts $file "mode\tcorner\tcopy\tgroup\tcheck\toutside_ps\tbudget_ps\tmargin_ps\tpin"
+  foreach copy [partition_copies] {
+    foreach {group variable} $budget_names {
+      if {$corner eq $slow && [dict exists $largest_seen $group $copy]} {
+        set value [dict get $largest_seen $group $copy]
+        set budget [dict get $budgets $group]
+        puts $file [format "%s\t%s\t%s\t%s\tsetup\t%.1f\t%s\t%.1f\t%s" $mode $corner $copy $group $value $budget \
+          [expr {$budget - $value}] [dict get $largest_pin $group $copy]]
+      }
+      if {$corner eq $fast && [dict exists $smallest_seen $group $copy]} {
+        set value [dict get $smallest_seen $group $copy]
+        set budget [dict get $min_budgets $group]
+        puts $file [format "%s\t%s\t%s\t%s\thold\t%.1f\t%s\t%.1f\t%s" $mode $corner $copy $group $value $budget \
+          [expr {$value - $budget}] [dict get $smallest_pin $group $copy]]
+      }
+    }
+  }
+  close $file
+  set file [open $::env(FLAT_DIR)/pin_margins$tag.tsv w]
+  foreach entry $pin_margins {
+    lassign $entry copy group name check margin
+    puts $file [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f" $mode $corner $copy $group $name $check $margin]
+  }
+  close $file
+  report_copy_port_slack $flat_corners
+  puts "wrote $out_file"
+  puts "wrote $margins_file"
+  puts "outside delays: done"
+  exit 0
+}
 
 # new budgets: the largest delay rounded up and the smallest rounded down to 5 ps, never below 0
 proc new_max {value} {
