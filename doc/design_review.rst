@@ -10,7 +10,9 @@ register port and the resets had been worked out in detail. Row ECO-1 comes
 from the kit's deck on the top of release 1.0 and is fixed by an ECO. Rows
 ECO2-1 to ECO2-9 come from a review of release 1.2's change of function
 (select code 31) and of its ECO on the routed partition, by working the cases
-through the specification and the patched RTL in simulation.
+through the specification and the patched RTL in simulation. Rows REF-1 to
+REF-6 come from the planning of release 1.3, which moves the flat budget
+checks onto the top's own clock references.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,57 @@ through the specification and the patched RTL in simulation.
        judged on the ECO's netlist and parasitics before the top is judged.
      - ``make stage-eco-gate`` and the clean ``make signoff`` run of release
        1.2
+   * - REF-1
+     - The flat checks take as ``clk`` reference the register nearest the
+       mean of every register, the copies' included. The code 31 ECO moves
+       the partition's mean register clock by +0.47 ps at SS, the choice
+       falls on another register, and the reconvergence credit of
+       ``scan_out[9]`` of ``u_stage6`` falls from 26.3 to 13.0 ps.
+     - serious
+     - The flat checks read the top's own references from a file that a
+       make step writes for each top layout, as the top's sign-off picks
+       them. A missing file, entry or register stops the check.
+     - ``make top-timing-references-cases``, and the reference file held to
+       the top's sign-off in the clean run (``make
+       top-timing-references-match``)
+   * - REF-2
+     - A budget gate on the top of release 1.2 can never pass: that top must
+       stay byte-identical, and ``fwd_out`` of ``u_stage1`` ends at a station
+       flop at +0.7 ps under any reference.
+     - serious
+     - The gate of release 1.3 judges a new top, the top after a timing ECO.
+       ``stage-eco-gate`` keeps judging the top of release 1.2 and stays
+       listed as its miss.
+     - ``make top-timing-gate``
+   * - REF-3
+     - One reference for both corners differs from sign-off's pick, which it
+       makes in one session a corner: on the top of release 1.2 the ``clk``
+       register is ``u_station0`` at SS and ``u_station3`` at FF.
+     - moderate
+     - The file holds one entry for each mode, corner and clock, and each
+       flat session holds one corner.
+     - the reference file and its match with the sign-off run
+       (``runs/eco-4.rst``)
+   * - REF-4
+     - The ``reg_clk`` reference moves too: ``reg_out`` hold of ``u_stage6``
+       and ``u_stage7`` was +1.0 ps in release 1.1.
+     - moderate
+     - The file holds the ``reg_clk`` reference as well, and the gate
+       judges both clocks.
+     - ``make top-timing-gate``
+   * - REF-5
+     - A new reference inside the top's budget rounds (``12_eco``) would
+       change the rebuilt top of every release.
+     - serious
+     - The rounds keep the constraints' own choice. Only the checks of the
+       timing ECO read the file.
+     - the released layouts rebuilt byte-identical in the clean run of
+       release 1.3
+   * - REF-6
+     - A frozen table without placement and logic, and no goal on removed
+       cells, lets an ECO remove a buffer on another copy's link unseen.
+     - serious
+     - The timing ECO's configuration keeps ports, pins, pin order, outline,
+       clock tree, placement, logic and the supply layers, with no except,
+       and its goals hold cells removed and moved at 0.
+     - sign-off's frozen check and goals of ``adf_top_timing``

@@ -321,8 +321,10 @@ Hand-off views
 1.2 on, the partition's views come from the partition after the select code 31
 ECO (``make stage-eco stage-eco-views``, in ``build/stage_eco/`` and
 ``build/views_eco/``), and the top's stream holds that partition in every copy.
-The top's netlist, DEF and parasitics are those of release 1.1. The flow
-steps that make each view, and what reads each view back, are given below.
+From release 1.3 on, the top's views come from the top after its timing ECO
+(``make top-timing``, in ``build/top_timing/``), which starts from the top
+after the die-edge strap ECO. The flow steps that make each view, and what
+reads each view back, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -360,15 +362,16 @@ steps that make each view, and what reads each view back, are given below.
      - ``make stage-eco-views``
      - flat timing, which reads them under every copy
    * - ``adf_top.gds``
-     - the layout of ``adf_top`` after the die-edge strap ECO, merged with
-       eight copies of the partition after the code 31 ECO
-     - ``make top-eco``, on the routed top of ``make top-final``
-     - the lvs and drc of the ECO's sign-off
+     - the layout of ``adf_top`` after the die-edge strap ECO and the timing
+       ECO, merged with eight copies of the partition after the code 31 ECO
+     - ``make top-timing``, on the top of ``make top-eco``
+     - the lvs and drc of the timing ECO's sign-off
    * - ``adf_top.v``, ``adf_top.spef``
-     - the routed netlist of ``adf_top``, which the ECO leaves as released,
-       and the parasitics extracted after the ECO
-     - ``make top-eco``
-     - flat timing after the ECO and the top's scan shift
+     - the routed netlist of ``adf_top`` after the timing ECO, with its
+       delay cells in front of short partition inputs and its cells swapped
+       in their footprints, and the parasitics extracted after it
+     - ``make top-timing``
+     - flat timing after the ECO, the budget gate and the top's scan shift
    * - ``adf_stage.sdc``, ``adf_top.sdc``
      - the constraints of each level, for ``func`` and ``shift`` (the mode is
        chosen by the ``ADF_MODE`` variable)
@@ -383,15 +386,24 @@ rebuilt, so ``make stage-eco-gate`` compares the two views and then judges
 every copy's budget margins on the ECO's netlist and parasitics. No abstract or timing view of
 ``adf_top`` is made.
 
-Note that in flat timing the top's constraints take as clock reference the
-one register whose clock lies nearest the mean of every register, the
-partitions' included. A shift of a fraction of a picosecond in the partition
-moves that choice to another register, and the clock reconvergence credit of
-each copy's port paths changes with it, by up to 13 ps for ``scan_out`` of
-``u_stage6`` after the code 31 ECO. ``make eco-flat-rebudget-pinned`` holds the
-release 1.1 choice, under which every copy stays within its budgets
-(runs/eco-3.rst). If you rebalance the top, expect the budget margins of the
-thinnest copies to move by that much.
+The top's constraints count every port budget from one register of each
+clock, the one whose clock lies nearest the mean of the registers in the
+session. The top's sign-off, where the partitions are timing views, takes a
+station register for ``clk`` and a register of the decode for ``reg_clk``,
+at each corner its own. From release 1.3 on, the flat checks of every copy's
+budgets take those same registers, read from ``references.txt`` in the top's
+build folder, and hold one corner a session. A change inside a partition
+then moves none of them. Note that the budgets of the partition were set
+against a partition register in flat timing, whose clock runs with the
+copies'. The stations' clocks lie up to about 20 ps from the copies on the
+far side of the spine, so under the top's own references the output groups
+of one side (``op``, ``scan_out`` and the ``reg_clk`` chain's ``scan_out``)
+miss their budgets by up to 20 ps, and which side misses follows the station
+that the helper picks. A change of the top's wiring can move that pick: the
+timing ECO's delay cells moved the ``clk`` register at SS from ``u_station0``
+to ``u_station4`` (runs/eco-4.rst). If you rebalance or re-route the top,
+write the reference file again and expect the copies' output margins to move
+by that much.
 
 The macros have a typical timing view only and are timed with a 10% derate,
 so every figure in the views that passes through a macro is an estimate. The

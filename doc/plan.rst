@@ -841,6 +841,35 @@ top's budget plus the top's largest share. A top budget is never
 changed. Both budget sets are recorded in ``runs/`` with each instance's worst
 port-path slack.
 
+The flat checks of the budgets count the top's ports from the registers that
+the top's own budgets are signed off against. The top's constraints take, for
+each clock, the register whose clock lies nearest the mean of the registers
+in the session. At the top the partitions are timing views, so only the top's
+own registers count, and sign-off reads each mode and corner in a session of
+its own, so each corner can have its own register. In a flat session the
+copies' 47,000 registers make up nearly all of that mean, and a change inside
+a partition then picks another reference: the code 31 ECO moved the
+partition's mean register clock by +0.47 ps at SS, and the new choice moved
+the margin of ``scan_out`` of ``u_stage6`` by 13 ps. The flat checks
+therefore read the top's references from a file that a make step writes for
+each top layout, from one session a mode and corner of the top as its
+sign-off reads it, and each check holds one corner with that corner's
+references. A partition change cannot move them.
+
+Every copy must show at least 2 ps on every budget group of both clocks,
+setup at SS and hold at FF in both modes, under these references and the one
+partition SDC. 2 ps is the margin that the top's budget rounds aim at, and
+more than four times the 0.47 ps by which the code 31 ECO moved the mean
+register clock (1.9 ps).
+
+Note that the top's references are themselves registers near a mean, and a
+change of the top's own wiring can move them. The top's timing ECO of
+release 1.3 added delay cells and routed their nets, which moved the ``clk``
+reference at SS from ``u_station0`` to ``u_station4``. The copies on the two
+sides of the spine sit about 20 ps apart in clock arrival from those
+stations, and each copy's output margins moved by up to 21 ps
+(``runs/eco-4.rst``).
+
 
 Power grid
 ----------

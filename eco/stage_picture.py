@@ -1,4 +1,4 @@
-# Picture of the partition after the code 31 ECO
+# Picture of a layout after an ECO, with its added and resized cells
 
 import argparse
 import re
@@ -11,15 +11,19 @@ parser.add_argument("--records", nargs="+", required=True)
 parser.add_argument("--macro-lef", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--scale", type=float, default=5.0, help="pixels per um")
+parser.add_argument("--macro-master", default="fakeram", help="start of the macros' master names")
 args = parser.parse_args()
 
-# read the cells that the ECO added
+# read the cells that the ECO added or resized
 added = {}
+resized = set()
 for path in args.records:
     for line in open(path):
         words = line.split()
         if len(words) >= 3 and words[0] == "added":
             added[words[1]] = words[2]
+        elif len(words) >= 4 and words[0] == "resized":
+            resized.add(words[1])
 
 # read the die and the placed components
 text = open(args.def_file).read()
@@ -29,7 +33,8 @@ width = int(die[2] / units * args.scale) + 1
 height = int(die[3] / units * args.scale) + 1
 pixels = bytearray(b"\xff\xff\xff" * width * height)
 
-colours = {"macro": (90, 90, 90), "released": (200, 200, 200), "new": (220, 30, 30), "flop": (30, 60, 220)}
+colours = {"macro": (90, 90, 90), "released": (200, 200, 200), "new": (220, 30, 30), "flop": (30, 60, 220),
+           "resized": (240, 150, 0)}
 macro_size = tuple(float(value) for value in
                    re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(args.macro_lef).read()).groups())
 
@@ -45,7 +50,7 @@ def fill(x0, y0, x1, y1, colour):
 
 
 components = re.findall(r"\n    - (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", text)
-print(f"stage picture: {len(components)} placed components, {len(added)} added by the ECO")
+print(f"stage picture: {len(components)} placed components, {len(added)} added and {len(resized)} resized by the ECO")
 
 # draw released cells first, then macros, then the ECO's cells on top
 layers = {"released": [], "macro": [], "new": []}
@@ -53,14 +58,16 @@ for name, master, x, y in components:
     if master.startswith("FILL") or master.startswith("TAPCELL"):
         continue
     x, y = int(x) / units, int(y) / units
-    if master.startswith("fakeram"):
+    if master.startswith(args.macro_master):
         layers["macro"].append((x, y, x + macro_size[0], y + macro_size[1], colours["macro"]))
     elif name in added:
         colour = colours["flop"] if master.startswith("SDFH") else colours["new"]
         layers["new"].append((x - 0.3, y - 0.3, x + 1.0, y + 0.6, colour))
+    elif name in resized:
+        layers["new"].append((x - 0.3, y - 0.3, x + 1.0, y + 0.6, colours["resized"]))
     else:
         layers["released"].append((x, y, x + 0.5, y + 0.27, colours["released"]))
-layers["new"].sort(key=lambda box: box[4] == colours["flop"])
+layers["new"].sort(key=lambda box: (box[4] == colours["new"], box[4] == colours["flop"]))
 for kind in ("released", "macro", "new"):
     for box in layers[kind]:
         fill(*box)

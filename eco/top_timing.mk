@@ -256,3 +256,31 @@ top-timing-references-match: $(TIMING_DIR)/references.txt scripts/flat/reference
 TIMING_CHECKS := top-timing-gate top-timing-before top-timing-references-cases top-timing-references-report \
 	timing-flat-timing timing-clock-report timing-scan-shift-top
 top-timing-checks: $(TIMING_CHECKS)
+
+# Kit deck on the same clips of the top before and after the timing ECO, around every cell that either round
+# swapped or added and every net that it routed again; a swapped cell counts as a new one in its place
+# The records and nets of both rounds go into one file each, since the deck's script copies its inputs by
+# name, and take the time of the last round's, since it wants them older than the layout.
+TIMING_DECK_DIR ?= $(TIMING_DIR)/deck
+TIMING_RECORDS := $(TIMING_ROUND1)/cells_changed.txt $(TIMING_DIR)/cells_changed.txt
+$(TIMING_DECK_DIR)/cells.txt: $(TIMING_RECORDS)
+	@mkdir -p $(@D)
+	@awk '{ print "added", $$2, ($$1 == "resized" ? $$4 : $$3) }' $(TIMING_RECORDS) > $@
+	@touch -r $(TIMING_DIR)/cells_changed.txt $@
+	@sort -u $(TIMING_ROUND1)/nets_changed.txt $(TIMING_DIR)/nets_changed.txt > $(@D)/nets.txt
+	@touch -r $(TIMING_DIR)/cells_changed.txt $(@D)/nets.txt
+.PHONY: top-timing-deck
+top-timing-deck: eco/deck_clips.py $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(TIMING_DIR)/final.gds $(TIMING_DIR)/final.def \
+		$(TIMING_DECK_DIR)/cells.txt $(DECK_RULES)
+	$(PYTHON_EXE) eco/deck_clips.py --released-gds $(ECO_DIR)/final.gds --released-def $(ECO_DIR)/final.def \
+		--eco-gds $(TIMING_DIR)/final.gds --eco-def $(TIMING_DIR)/final.def --records $(TIMING_DECK_DIR)/cells.txt \
+		--nets $(TIMING_DECK_DIR)/nets.txt \
+		--lef $(DECK_LEF) --deck $(DECK_RULES) --work $(TIMING_DECK_DIR) --cpus $(DECK_CPUS) --jobs $(DECK_JOBS) \
+		$(if $(DECK_ONLY),--only $(DECK_ONLY)) \
+		2>&1 | tee $(TIMING_DECK_DIR)/deck_clips.log; \
+		grep -q '^deck clips: PASS' $(TIMING_DECK_DIR)/deck_clips.log
+
+# draw the top after the timing ECO: delay cells red, swapped cells orange, partitions dark
+$(TIMING_DIR)/final.png: eco/stage_picture.py $(TIMING_DIR)/final.def $(TIMING_RECORDS) $(ECO_STAGE_LEF)
+	@$(PYTHON_EXE) eco/stage_picture.py --def $(TIMING_DIR)/final.def --records $(TIMING_RECORDS) \
+		--macro-lef $(ECO_STAGE_LEF) --macro-master adf_stage --scale 3 --out $@
