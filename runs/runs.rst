@@ -431,3 +431,43 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 5,732, 4,022
      - release-1.2
+   * - top, timing ECO, first attempt: swaps in the footprint under the references of the 1.2 top
+     - top
+     - swap, route, final; budget gate
+     - +1.1 ps (flat)
+     - 0
+     - +8.1 ps (flat)
+     - 0 (incremental)
+     - 0 (router)
+     - \-
+     - eco-4
+   * - top, timing ECO as released: round 1 swaps and 214 delay cells, round 2 swaps under round 1's references
+     - top
+     - two rounds of swap, place, route, final; budget gate; kit deck on 37 clips
+     - +1.1 ps (flat); +32.8 ps (sign-off)
+     - 0
+     - +8.1 ps (flat); +3.7 ps (sign-off)
+     - 0 (incremental)
+     - 0 (router); kit deck on clips: V2.M3.AUX.2 23 to 25, V5.M6.AUX.2 281 to 287, M5.S.5 203 to 203
+     - 4,034
+     - eco-4
+   * - every level and all three ECOs, sixth clean make signoff
+     - both
+     - sign-off of the released partition, the partition after its ECO, the top after both ECOs of 1.2 and the 1.3 top
+     - partition +50.7, after ECO +21.7, top of 1.2 +39.9, top of 1.3 +32.8; flat +1.1 ps
+     - 0
+     - partition +12.4, after ECO +12.5, top of 1.2 +6.5, top of 1.3 +3.7; flat +8.1 ps
+     - 0
+     - 0 (drc, sampled)
+     - 5,698, 5,732, 4,022, 4,034
+     - release-1.3
+   * - release 1.3, ``--release`` on the top after its timing ECO
+     - top
+     - release bars on the clean run's build
+     - +32.8 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - 0 (drc, sampled)
+     - 4,034
+     - release-1.3

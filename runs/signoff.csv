@@ -75,3 +75,22 @@ adf_top_eco,setup_slack_ns,0.039851
 adf_top_eco,synth_cells,9386
 adf_top_eco,timed_endpoints,38399
 adf_top_eco,wire_length_um,676752
+adf_top_timing,bench_cycles,21594
+adf_top_timing,bench_headers_per_cycle,1
+adf_top_timing,bench_operand_latency_cycles,3
+adf_top_timing,bench_reg_ack_latency_idle_edges,6
+adf_top_timing,bench_workload_from_ns,18114.6
+adf_top_timing,bench_workload_to_ns,19182.6
+adf_top_timing,cell_area_um2,4034.36
+adf_top_timing,core_area_um2,192765
+adf_top_timing,die_area_um2,193079
+adf_top_timing,excepted_endpoints,227
+adf_top_timing,exceptions,6
+adf_top_timing,hold_slack_ns,0.003704
+adf_top_timing,max_delays_ns,0.889
+adf_top_timing,period_ns,0.889
+adf_top_timing,power_mw,338.701
+adf_top_timing,setup_slack_ns,0.032816
+adf_top_timing,synth_cells,9386
+adf_top_timing,timed_endpoints,38399
+adf_top_timing,wire_length_um,676852
