@@ -399,7 +399,7 @@ copies'. The stations' clocks lie up to about 20 ps from the copies on the
 far side of the spine, so under the top's own references the output groups
 of one side (``op``, ``scan_out`` and the ``reg_clk`` chain's ``scan_out``)
 miss their budgets by up to 20 ps, and which side misses follows the station
-that the helper picks. A change of the top's wiring can move that pick: the
+that the constraints pick. A change of the top's wiring can move that pick: the
 timing ECO's delay cells moved the ``clk`` register at SS from ``u_station0``
 to ``u_station4`` (runs/eco-4.rst). If you rebalance or re-route the top,
 write the reference file again and expect the copies' output margins to move

@@ -8,7 +8,7 @@ PLATFORM_FILES = $(TOP_PLATFORM)/setRC.tcl $(TOP_PLATFORM)/rcx_patterns.rules
 # Clock references of the top's port budgets, as the top's own sign-off takes them: one session for each
 # mode and corner, with the partition's views and the top's wires extracted afresh.
 # The sessions run in OpenROAD itself. The layout tool lacks OpenSTA's inner commands, so the constraints'
-# helper takes its public-command branch there, which rounds each arrival to a femtosecond and picks
+# mean-arrival procedure takes its public-command branch there, which rounds each arrival to a femtosecond and picks
 # another register among those that tie.
 # The flops' and clock gates' views with the clock gates' clock arc free of its enable condition, as sign-off
 # reads them. With the condition, a clock gate whose test enable is held at 1 passes no rising edge in the

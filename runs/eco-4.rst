@@ -117,7 +117,7 @@ its own layout.
 
 No swap or delay cell on the top's port paths recovers the output groups.
 Each is one buffer from the copy's pin to the port, and the miss is the
-offset between the copy's clock and the station that the helper picks, about
+offset between the copy's clock and the station that the constraints pick, about
 20 ps between the two sides of the spine. The copy's clock buffer at the top
 (``u_stage6_clock_delay11829`` and its peers) could shift a copy, but the
 window between the output groups' setup at SS and hold at FF is 2.3 ps for
