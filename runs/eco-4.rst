@@ -6,9 +6,10 @@ makes a timing ECO on the routed top after its strap ECO, with the partition
 after the code 31 ECO in every copy (``make top-timing``, eco/README.rst). The
 target is every copy's budget margin at 2 ps or more, in every group of both
 clocks, setup at SS and hold at FF in both modes. The target is missed. The
-figures below are those of the clean ``make signoff`` run of release 1.3
-(runs/release-1.3.rst), which gave the same layouts as the working build
-that the ECO was developed on.
+attempts and the deck clips were run on the working build. The clean ``make
+signoff`` run of release 1.3 (runs/release-1.3.rst) rebuilt the same
+released top (DEF SHA-256 21076888c3ab02fc in both) and gave the gate,
+sign-off and flat figures below again.
 
 References
 ----------
@@ -97,8 +98,8 @@ its own layout.
 1. Swaps alone, planned under the references of the top after its strap ECO:
    101 cells swapped in their footprints (73 buffers in front of address and
    scan inputs to HB2xp67, 26 port buffers of ``scan_out`` and ``reg_out`` to
-   SLVT, and the two buffers of ``u_stage1``'s short forwarded outputs). No wire changed and the references
-   stayed. 19 group margins stayed below 2 ps: every output group of the
+   SLVT, and the two buffers of ``u_stage1``'s short forwarded outputs).
+   No wire changed and the references stayed. 19 group margins stayed below 2 ps: every output group of the
    north copies and the ``reg_clk`` chains (no swap in one buffer recovers
    10 to 20 ps), the address hold of ``u_stage2`` and ``u_stage4`` to
    ``u_stage7`` (the swap that meets hold misses setup), and the forwarded

@@ -8,7 +8,8 @@ the kit's deck on clips around the ECO and of its picture, which ``make
 signoff`` does not run, and change ``runs/``, ``doc/`` and the README.
 
 The release is not signed off in full, because two of the project's own
-checks miss their targets (below).
+checks miss their targets, and the gate of release 1.2 still fails on the
+top of 1.2 (below).
 
 Clean make signoff
 ------------------
@@ -126,10 +127,14 @@ clock report passed (559.1 ps from the top root, 223.4 ps inside a partition,
 -------------------------
 
 On the clean run's build, after it. The top after its timing ECO,
-``signoff run signoff/adf_top_timing.toml --release -j 12`` (RELEASE_MINUTES
-minutes)::
+``signoff run signoff/adf_top_timing.toml --release -j 12`` (24 minutes)::
 
-RELEASE
+    PASS  frozen       13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS adf_top_timing: 31 passed; not applicable: antenna, rebuilt, faults
 
 Hand-off views
 --------------

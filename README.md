@@ -12,8 +12,10 @@ backpressure. The field width of the crossbar is 16 bits.
 <img src="runs/signoff-2-top.png" width="120" alt="Merged top stream with the eight partitions, M2, M3 and the spine's M7">
 
 This is release 1.3, commit f961b04. Sign-off passes at both levels with its
-release bars, but two of the project's own checks miss their targets, so the
-release is not signed off in full. Release 1.3 adds a timing ECO on the routed
+release bars, but two of the project's own checks miss their targets (the
+budget gate of the 1.3 top and the kit's deck on clips around its ECO), and
+the gate of release 1.2 still fails on the 1.2 top, so the release is not
+signed off in full. Release 1.3 adds a timing ECO on the routed
 top after its strap ECO (`make top-timing`, eco/README.rst) and moves the
 flat checks of every copy's port budgets onto the top's own clock
 references: for each clock, the register that the top's sign-off counts the
