@@ -6,11 +6,10 @@ include tools/tools.mk
 include flow/stage.mk
 include flow/top.mk
 include tests/checks.mk
-include eco/eco.mk
 include eco/stage_eco.mk
 include eco/code31/checks.mk
 include eco/deck.mk
-include eco/top_timing.mk
+include flow/top_budget.mk
 
 RTL := $(wildcard rtl/*.v rtl/*.vh)
 OPENROAD ?= openroad
@@ -70,29 +69,30 @@ bench-widths:
 	done; \
 	exit $$failed
 
-# Hand-off views of both levels: the partition after its code 31 ECO and the top after its timing ECO
+# Hand-off views of both levels: the partition after its code 31 ECO and the top built on it
 HANDOFF := build/handoff
 HANDOFF_STAGE_VIEWS := $(addprefix $(STAGE_ECO_VIEWS)/,adf_stage.lef adf_stage_slow.lib adf_stage_typical.lib \
 	adf_stage_fast.lib adf_stage.v adf_stage.spef)
 .PHONY: views
-views: $(HANDOFF_STAGE_VIEWS) $(STAGE_ECO_DIR)/final.gds $(TIMING_DIR)/final.gds $(TIMING_DIR)/final.v $(TIMING_DIR)/final.spef
+views: $(HANDOFF_STAGE_VIEWS) $(STAGE_ECO_DIR)/final.gds $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_STAGE_VIEWS) $(HANDOFF)/
 	cp $(STAGE_ECO_DIR)/final.gds $(HANDOFF)/adf_stage.gds
-	cp $(TIMING_DIR)/final.v $(HANDOFF)/adf_top.v
-	cp $(TIMING_DIR)/final.spef $(HANDOFF)/adf_top.spef
-	cp $(TIMING_DIR)/final.gds $(HANDOFF)/adf_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF)/adf_top.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF)/adf_top.spef
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/adf_top.gds
 	cp constraints/adf_stage.sdc constraints/adf_top.sdc $(HANDOFF)/
 	@echo "views: written to $(HANDOFF)"
 
 # Every level from the sources to sign-off, then the project's own checks
 SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS := build/signoff_logs
-OWN_CHECKS := stage-check stage-check-cases top-check top-check-cases fourstate fourstate-cases \
-	scan-shift scan-shift-cases scan-shift-top scan-shift-top-cases vt-share vt-share-cases \
-	flat-timing flat-timing-cases flat-rebudget top-clock-report top-clock-report-cases bench-widths \
-	$(STAGE_ECO_CHECKS)
-.PHONY: signoff signoff-stage signoff-stage-eco signoff-top signoff-top-eco signoff-top-timing own-checks
+STAGE_CHECKS := stage-check stage-check-cases fourstate fourstate-cases scan-shift scan-shift-cases vt-share vt-share-cases \
+	bench-widths $(STAGE_ECO_CHECKS)
+TOP_CHECKS := top-check top-check-cases scan-shift-top scan-shift-top-cases flat-timing flat-timing-cases \
+	top-clock-report top-clock-report-cases top-budget-gate top-budget-record top-references-cases
+OWN_CHECKS := $(STAGE_CHECKS) $(TOP_CHECKS)
+.PHONY: signoff signoff-stage signoff-stage-eco signoff-top own-checks stage-checks top-checks
 signoff:
 	scripts/make_signoff.sh
 
@@ -102,15 +102,11 @@ signoff-stage:
 signoff-stage-eco: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_DIR)/final.gds $(STAGE_ECO_SYN)/synth.v
 	signoff run signoff/adf_stage_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-top:
+# the top, with the partition after its code 31 ECO in every copy
+signoff-top: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(TOP_STAGE_LEF) \
+		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(TOP_DIR)/final.gds
 	signoff run signoff/adf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-top-eco: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_VIEWS)/adf_stage.lef \
-		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(ECO_DIR)/final.gds
-	signoff run signoff/adf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-
-signoff-top-timing: $(STAGE_ECO_SRC)/rtl.done $(STAGE_ECO_SRC)/test.done $(STAGE_ECO_VIEWS)/adf_stage.lef \
-		$(patsubst %,$(STAGE_ECO_VIEWS)/adf_stage_%.lib,slow typical fast) $(TIMING_DIR)/final.gds
-	signoff run signoff/adf_top_timing.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-
 own-checks: $(OWN_CHECKS)
+stage-checks: $(STAGE_CHECKS)
+top-checks: $(TOP_CHECKS)

@@ -12,7 +12,8 @@ ECO2-1 to ECO2-9 come from a review of release 1.2's change of function
 (select code 31) and of its ECO on the routed partition, by working the cases
 through the specification and the patched RTL in simulation. Rows REF-1 to
 REF-6 come from the planning of release 1.3, which moves the flat budget
-checks onto the top's own clock references.
+checks onto the top's own clock references, and rows FRM-1 to FRM-6 from the
+planning of release 1.4, which rebuilds the top's clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +372,52 @@ checks onto the top's own clock references.
        clock tree, placement, logic and the supply layers, with no except,
        and its goals hold cells removed and moved at 0.
      - sign-off's frozen check and goals of ``adf_top_timing``
+   * - FRM-1
+     - The top's registers and the copies run in different frames: each
+       partition clock pin sat one buffer behind its tap, and ``reg_clk`` ran
+       from the north end, so the register decode clocked about 100 ps
+       before the south copies' ``reg_clk`` flops. Every output group that
+       counts from a top register missed by up to 20 ps.
+     - serious
+     - The partition pins of both clocks hang on branches of their own, built
+       by script with the same stages on both halves, whose depth puts the
+       copies' mean register clock on the top's (plan, *Clocking*).
+     - budget gate of the 1.4 top (runs/top-rebuild-1.rst); open for ``op``
+       and ``scan_out``
+   * - FRM-2
+     - The pick always clocks near the mean, so a spread target bounds
+       nothing; the half of the trunk that it lies on decides each copy's
+       credit (13 to 30 ps at SS).
+     - serious
+     - Every path between a copy and a top register parts at the trunk's
+       centre buffer, so the credit is the same for every register that can
+       be picked.
+     - ``make top-tree-margins`` (pick and other half within 1.6 ps), and
+       ``top-budget-record`` on the 1.4 top (19 and 17 below 2 ps)
+   * - FRM-3
+     - The 1.3 top's shares belong to another frame: under the flat picks its
+       ``addr`` setup is -13 to -18 ps.
+     - moderate
+     - The rebuild drops the 1.3 timing ECO's cells, and the budget rounds
+       plan the shares again under each round's own references.
+     - budget gate of the 1.4 top (``addr`` at +2.1 ps or more)
+   * - FRM-4
+     - The registered groups' budgets include the one-buffer offset, so
+       moving the top's registers into the copies' frame breaks hold of the
+       forwarded outputs and the reset inputs.
+     - moderate
+     - The budget rounds pad them out of their setup slack.
+     - budget gate of the 1.4 top (``fwd_out`` +2.0 ps, ``rst_n`` +9.2 ps or
+       more)
+   * - FRM-5
+     - No run measured the ``reg_clk`` insertion and skew caps.
+     - moderate
+     - The clock report covers ``reg_clk`` at both levels and both corners.
+     - ``make top-clock-report`` (``reg_clk`` 497.9 ps, skew 92.7 ps at SS)
+   * - FRM-6
+     - A narrower ``make signoff`` would drop partition checks that close
+       release 1.2's items.
+     - moderate
+     - ``make signoff`` keeps every check of the partition and its ECO
+       (``stage-checks``) beside the top's.
+     - not yet run on the 1.4 tree (signoff/pending, ``adf_top``)

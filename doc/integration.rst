@@ -316,6 +316,15 @@ its own layout must be checked where it is merged.
 Hand-off views
 --------------
 
+The top of release 1.4, built by this tree on the partition after its code
+31 ECO, is not released and has not been signed off (runs/top-rebuild-1.rst).
+Its copies' clocks and the top's registers are in one frame: every path
+between a copy and a top register parts at the clock trunk's centre buffer,
+so each copy's credit against the top's reference register is that of the
+trunk from the port to the centre, about 10 ps at SS, whatever register the
+top's constraints pick. The views of release 1.3 below stay the delivered
+ones until a 1.4 release.
+
 ``make views`` writes the hand-off views of both levels into
 ``build/handoff/``, from the layouts that ``make signoff`` judges. From release
 1.2 on, the partition's views come from the partition after the select code 31

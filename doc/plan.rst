@@ -643,23 +643,53 @@ them 80 um from the centre for rows 2 and 3 and 247 um for rows 1 and 4. The
 trunk and taps are placed by script and routed on M6 and M7 at twice the
 width and spacing. Each tap drives the two partition clock pins of its row,
 which face each other across the spine, and the station flops near it, and
-the tree below the taps balances them. The top's delay from its port to a
-partition clock pin is at most 595 ps minus the hardened partition's
-insertion delay, with a design target of 300 ps. The station flops are
-balanced to the partitions' register arrival, not to their clock pins, so each
-station branch carries about one partition insertion delay more than a tap.
+the tree below the taps balances them; since release 1.4 the partition
+clock pins leave the taps once those trees are built (below). The top's delay
+from its port to a partition clock pin is at most 595 ps minus the hardened
+partition's insertion delay, with a design target of 300 ps.
 
-Each partition clock pin sits one buffer (about 20 ps) behind its tap's
-balanced tree. The top's clock paths are about twice as long as a partition's,
-so their on-chip variation takes about that much more from each path across
-the boundary than the budgets allow. The later partition clock gives it back
-to the partition inputs and to the hold of the operand outputs, out of the
-slack of the partition outputs.
+Clock frames (release 1.4). The top's sign-off counts each port budget from
+one register of the top, the one whose clock lies nearest the mean of the
+top's registers, and the reconvergence credit that a copy gets against it is
+the delay that their two clock paths share, times the 10% between the late
+and the early derate. Up to release 1.3 the partition clock pins hung on the
+taps, one buffer (about 20 ps) behind the balanced tree. The copies then ran
+about 20 ps behind the top's registers, and the credit changed with the
+register that the constraints picked: at SS about 30 ps for a pick under the
+copy's own tap, about 21 ps under the other tap of its half and about 13 ps
+on the other half, and the pick moves with any change of the top's wiring.
+Release 1.4 takes both terms out:
 
-``reg_clk`` enters at the north end and runs down the spine to the middle of
-each partition's spine edge. Its tree is small (about 60 flops per partition
-and 65 at the top).
+- The partition ``clk`` pins hang on a branch of their own, fed from the
+  trunk's centre buffer: three root buffers beside the centre, a buffer
+  midway to each hub, one at each hub and one at each row, which drives the
+  row's two pins. Both halves have the same stages over the same lengths. Every
+  path between a copy and a top register parts at the centre buffer, so the
+  credit is that of the trunk from the port to the centre (about 10 ps at SS)
+  for every copy and every register that can be picked. On the tree-step
+  database the margins under the pick and under the register nearest the mean
+  on the other half of the trunk differ by at most 1.6 ps (``make
+  top-tree-margins``).
+- The branch's depth puts the copies' mean register clock on the top's mean:
+  on the routed 1.4 top the partition pins arrive at 302.5 ps at SS and 194.1
+  ps at FF, which with the partition's own 197.4 and 118.1 ps (midway between
+  early and late) gives 499.9 and 312.2 ps against the top's 499.3 and
+  316.9 ps.
+- ``reg_clk`` runs from its port at the north end down the spine to the
+  centre in a trunk of its own, then in the same branch to the partitions'
+  ``reg_clk`` pins, and the register decode's tree is fed from the branch's
+  northern row buffer, so that the decode's registers (412.0 ps at SS) clock
+  with the partitions' ``reg_clk`` registers (345.3 + 68.6 ps).
 
+The registered groups were measured with the one-buffer offset in place. In
+the copies' frame the forwarded outputs and the reset inputs of the rows near
+the centre lose hold, and the budget rounds (``12_eco``) pad them out of
+their setup slack, which is over 40 ps in every copy.
+
+The tree builder's estimates on placement are about 40 ps short of the
+extracted trees at SS, and the branch's only 17 ps, so the branch's depth
+was set on the routed layout. The windows that the frame leaves are in
+runs/top-rebuild-1.rst.
 
 Modes
 -----

@@ -1,6 +1,12 @@
 Die-edge M9 strap ECO
 =====================
 
+The two top ECOs described here (the strap ECO of release 1.1 and the timing
+ECO of release 1.3) are built from their release commits, d891ed1 and
+f961b04; since release 1.4 this tree draws the die-edge straps in the top's
+grid step and builds no top ECO. The partition's code 31 ECO below is still
+built here.
+
 This ECO changes the supply straps at the west and east edges of the
 released top (release 1.0) and nothing else. Every cell, every signal wire
 and every layer below V8 stay as released. The released RTL and flow scripts

@@ -1,6 +1,7 @@
 # Release 1.2 ECO on the routed partition: select code 31
 
 STAGE_ECO_DIR ?= build/stage_eco
+STAGE_ECO_VIEWS ?= build/views_eco
 STAGE_ECO_SRC := $(STAGE_ECO_DIR)/src
 STAGE_ECO_RTL_PATCH := eco/code31/rtl.patch
 STAGE_ECO_TEST_PATCH := eco/code31/test.patch
@@ -151,28 +152,11 @@ stage-eco-scan-shift: $(STAGE_ECO_DIR)/final.v $(STAGE_ECO_DIR)/scan_chains.txt
 stage-eco-fourstate: $(STAGE_ECO_SRC)/rtl.done
 	@$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(STAGE_ECO_SRC)/rtl FOURSTATE_DIR=$(STAGE_ECO_DIR)/fourstate
 
-# compare the partition's views before and after the ECO, then require every copy within its budgets
-STAGE_ECO_VIEW_FILES := $(foreach corner,slow typical fast,adf_stage_$(corner).lib adf_stage_$(corner).latency)
-stage-eco-gate: eco/views_gate.py $(addprefix $(VIEWS_DIR)/,$(STAGE_ECO_VIEW_FILES)) \
-		$(addprefix $(STAGE_ECO_VIEWS)/,$(STAGE_ECO_VIEW_FILES))
-	@$(PYTHON_EXE) eco/views_gate.py --before $(VIEWS_DIR) --after $(STAGE_ECO_VIEWS) | tee $(STAGE_ECO_DIR)/views_gate.log
-	@grep -q '^views gate: done' $(STAGE_ECO_DIR)/views_gate.log
-	@$(MAKE) --no-print-directory eco-flat-rebudget
 $(STAGE_ECO_DIR)/scan_chains.txt: $(STAGE_ECO_DIR)/3_scan.odb
-
-# shift every chain of the top with the partition after its ECO in each copy
-STAGE_ECO_TOP_CHAINS := $(STAGE_ECO_DIR)/top_scan_chains.txt
-$(STAGE_ECO_TOP_CHAINS): eco/top_chains.py $(TOP_SCAN_CHAIN_FILE) $(STAGE_DIR)/scan_chains.txt $(STAGE_ECO_DIR)/scan_chains.txt
-	@$(PYTHON_EXE) eco/top_chains.py --top $(TOP_SCAN_CHAIN_FILE) --released $(STAGE_DIR)/scan_chains.txt \
-		--patched $(STAGE_ECO_DIR)/scan_chains.txt --out $@
-
-.PHONY: stage-eco-scan-shift-top
-stage-eco-scan-shift-top: $(SCAN_CELL_DIR)/models.done $(ECO_DIR)/final.v $(STAGE_ECO_TOP_CHAINS) $(STAGE_ECO_DIR)/final.v
-	@$(SCAN_RUN) $(ECO_DIR)/final.v $(STAGE_ECO_TOP_CHAINS) adf_top build/scan/adf_top_eco $(STAGE_ECO_DIR)/final.v
 
 # the ECO's own checks, all of which make signoff runs
 STAGE_ECO_CHECKS := eco-bench-widths eco-bench-fault stage-eco-frozen stage-eco-equiv stage-eco-scan-shift \
-	stage-eco-scan-shift-top stage-eco-fourstate stage-eco-gate eco-flat-timing eco-clock-report
+	stage-eco-fourstate
 .PHONY: stage-eco-checks
 stage-eco-checks: $(STAGE_ECO_CHECKS)
 

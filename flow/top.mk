@@ -4,16 +4,34 @@ TOP_DIR ?= build/top
 TOP_NETLIST ?= build/syn/adf_top/synth.v
 TOP_SDC ?= constraints/adf_top.sdc
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-TOP_STAGE_LEF ?= build/views/adf_stage.lef
-TOP_STAGE_LIB ?= build/views/adf_stage_slow.lib
-TOP_STAGE_FAST_LIB ?= build/views/adf_stage_fast.lib
+TOP_STAGE_LEF ?= build/views_eco/adf_stage.lef
+TOP_STAGE_LIB ?= build/views_eco/adf_stage_slow.lib
+TOP_STAGE_FAST_LIB ?= build/views_eco/adf_stage_fast.lib
 TOP_STAGE_SDC ?= constraints/adf_stage.sdc
-TOP_STAGE_GDS ?= build/stage/final.gds
-TOP_STAGE_CHAINS ?= build/stage/scan_chains.txt
+TOP_STAGE_GDS ?= build/stage_eco/final.gds
+TOP_STAGE_CHAINS ?= build/stage_eco/scan_chains.txt
 TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl $(TOP_STAGE_LEF) $(TOP_STAGE_LIB)
 TOP_STAGE_LATENCY = $(TOP_STAGE_LIB:.lib=.latency) $(TOP_STAGE_FAST_LIB:.lib=.latency)
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) STAGE_SDC=$(TOP_STAGE_SDC) \
 	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) STAGE_CHAINS=$(TOP_STAGE_CHAINS) QT_QPA_PLATFORM=offscreen
+
+BUDGET_TARGET ?= 2
+PLATFORM_FILES = $(TOP_PLATFORM)/setRC.tcl $(TOP_PLATFORM)/rcx_patterns.rules
+
+# The flops' and clock gates' views with the clock gates' clock arc free of its enable condition, as sign-off
+# reads them. With the condition, a clock gate whose test enable is held at 1 passes no rising edge in the
+# timer, and the shift mode loses every gated register.
+SEQ_LIB_DIR := build/liberty
+SEQ_LIBS := $(foreach vt,R L SL,$(foreach corner,SS TT FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+$(SEQ_LIB_DIR)/%.lib: $(TOP_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@awk '{ if (previous ~ /timing_type : combinational_fall;/ && $$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) \
+		sub(/when.*/, ""); print; previous = $$0 }' $< > $@
+
+REFERENCE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) STAGE_LEF=$(TOP_STAGE_LEF) STAGE_VIEWS=$(dir $(TOP_STAGE_LEF)) \
+	SEQ_LIB_DIR=$(SEQ_LIB_DIR) TOP_SDC=$(TOP_SDC) OPENROAD="$(OPENROAD)"
+REFERENCE_INPUTS = scripts/flat/top_references.sh scripts/flat/top_references.tcl $(TOP_STAGE_LEF) \
+	$(patsubst %,$(dir $(TOP_STAGE_LEF))adf_stage_%.lib,slow typical fast) $(TOP_SDC) $(PLATFORM_FILES) $(SEQ_LIBS)
 
 # run one step on the database of the step before
 # The database is removed first and must be written again, because the layout tool can end a failed script
@@ -35,7 +53,7 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb scripts/top_picture.tcl $(TOP_STAGE_LEF)
 $(eval $(call top_step,1_floorplan,$(TOP_NETLIST) $(TOP_STAGE_LEF)))
 $(eval $(call top_step,2_partitions,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_step,3_pins,$(TOP_DIR)/2_partitions.odb))
-$(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb))
+$(eval $(call top_step,4_grid,$(TOP_DIR)/3_pins.odb flow/top/edge_straps.tcl))
 $(eval $(call top_step,5_taps,$(TOP_DIR)/4_grid.odb))
 $(eval $(call top_step,6_scan_swap,$(TOP_DIR)/5_taps.odb flow/common/scan.tcl))
 $(eval $(call top_step,7_stations,$(TOP_DIR)/6_scan_swap.odb $(TOP_SDC)))
@@ -104,11 +122,11 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Flat timing across the top and its partition copies, and the clock of both levels
 FLAT_DIR ?= build/flat
-TOP_STAGE_NETLIST ?= build/stage/final.v
-TOP_STAGE_SPEF ?= build/views/adf_stage.spef
+TOP_STAGE_NETLIST ?= build/stage_eco/final.v
+TOP_STAGE_SPEF ?= build/views_eco/adf_stage.spef
 FLAT_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_SDC) $(TOP_STAGE_SDC) \
-	scripts/flat/flat_design.tcl scripts/flat/port_paths.tcl scripts/clock/arrivals.tcl
-flat_env = PLATFORM_DIR=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_DIR)/final.v STAGE_NETLIST=$(TOP_STAGE_NETLIST) \
+	scripts/flat/flat_design.tcl scripts/flat/port_paths.tcl scripts/clock/arrivals.tcl $(SEQ_LIBS)
+flat_env = PLATFORM_DIR=$(TOP_PLATFORM) SEQ_LIB_DIR=$(SEQ_LIB_DIR) TOP_NETLIST=$(TOP_DIR)/final.v STAGE_NETLIST=$(TOP_STAGE_NETLIST) \
 	TOP_SPEF=$(1) STAGE_SPEF=$(TOP_STAGE_SPEF) TOP_SDC=$(2) STAGE_SDC=$(TOP_STAGE_SDC)
 
 # A run passes only on its own PASS line, because the layout tool can end a failed script with status 0.
@@ -187,13 +205,29 @@ TOP_ECO_PAD_FF ?= 11
 TOP_ECO_PAD_SS ?= 32
 TOP_ECO_MARGIN ?= 2
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_route.odb scripts/top_budget_rounds.sh scripts/flat/budget_eco.tcl \
+		scripts/flat/held_references.tcl $(REFERENCE_INPUTS) \
 		flow/top/budget_eco.tcl flow/top/budgets.tcl flow/top/13_final.tcl scripts/flat/outside.tcl \
 		scripts/flat/flat_design.tcl $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_STAGE_SDC) $(TOP_SDC) \
 		$(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) $(TOP_COMMON)
 	@echo "top 12_eco"
 	@rm -f $@
-	@$(TOP_ENV) $(call flat_env,,$(TOP_SDC)) PNR="$(PNR)" TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	@$(TOP_ENV) $(call flat_env,,$(TOP_SDC)) $(REFERENCE_ENV) PNR="$(PNR)" TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		BUDGET_PAD_FF=$(TOP_ECO_PAD_FF) BUDGET_PAD_SS=$(TOP_ECO_PAD_SS) BUDGET_MARGIN=$(TOP_ECO_MARGIN) \
 		bash scripts/top_budget_rounds.sh > $(TOP_DIR)/12_eco.log 2>&1 && test -f $@ \
 		|| (tail -30 $(TOP_DIR)/12_eco.log; false)
 	@grep '^budget rounds:' $(TOP_DIR)/12_eco.log
+
+# Budget margins of the tree step's database under the top's own clk reference and under the register nearest
+# the mean on the other half of the trunk, on placement parasitics
+TREE_MARGIN_DIR = $(TOP_DIR)/margins
+.PHONY: top-tree-margins
+top-tree-margins: $(TOP_DIR)/10_cts.odb flow/top/budget_margins.tcl flow/top/budgets.tcl $(TOP_STAGE_LATENCY)
+	@mkdir -p $(TREE_MARGIN_DIR)
+	@$(TOP_ENV) MARGIN_DB=$(TOP_DIR)/10_cts.odb MARGIN_REPORT=$(TREE_MARGIN_DIR)/own.log $(PNR) flow/top/budget_margins.tcl \
+		> $(TREE_MARGIN_DIR)/own.log 2>&1 && grep -q '^budget margins: done' $(TREE_MARGIN_DIR)/own.log \
+		|| (tail -20 $(TREE_MARGIN_DIR)/own.log; false)
+	@far=$$(sed -n 's/^far half reference: //p' $(TREE_MARGIN_DIR)/own.log); \
+	$(TOP_ENV) MARGIN_DB=$(TOP_DIR)/10_cts.odb MARGIN_REPORT=$(TREE_MARGIN_DIR)/far.log CLK_REFERENCE="$$far" \
+		$(PNR) flow/top/budget_margins.tcl > $(TREE_MARGIN_DIR)/far.log 2>&1 \
+		&& grep -q '^budget margins: done' $(TREE_MARGIN_DIR)/far.log || (tail -20 $(TREE_MARGIN_DIR)/far.log; false)
+	@grep -h '^reference\|^clk reference\|^budget margins (' $(TREE_MARGIN_DIR)/own.log $(TREE_MARGIN_DIR)/far.log

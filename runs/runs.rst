@@ -471,3 +471,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0 (drc, sampled)
      - 4,034
      - release-1.3
+   * - top rebuilt with its clock frames, on the partition after code 31 (working build)
+     - top
+     - budget gate under the top's own references; no sign-off run
+     - flat +1.1 ps; budget gate 19 below 2 ps, worst -17.2 ps
+     - 0
+     - flat -2.2 ps (3 ends)
+     - 3
+     - not run
+     - not run
+     - top-rebuild-1

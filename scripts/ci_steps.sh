@@ -42,8 +42,8 @@ signoff_step() {
 # The top's function checks take longest, and the stage's early run has the longest chain.
 # The gate and its cases both write the placed netlist, so the cases run first and the gate writes it last.
 add_signoff stage-function 3 "" signoff/adf_stage.toml --only "${STAGE_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
-add_signoff top-function 4 "" signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add stage-eco-source 1 "" "" make stage-eco-src
+add_signoff top-function 4 stage-eco-source signoff/adf_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add_signoff stage-eco-function 3 stage-eco-source signoff/adf_stage_eco.toml --only "${STAGE_ECO_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 add stage-synthesis 2 "" "" make synth-stage
 add stage-placement 2 stage-synthesis "" make stage-place
@@ -56,7 +56,7 @@ add stage-scan-shift 2 stage-placement-gate "" make scan-shift
 add stage-vt-share 1 stage-placement-gate "" make vt-share
 add_signoff stage-early 3 stage-placement signoff/adf_stage.toml --early build/stage/9_repair.def
 add top-synthesis 2 "" "" make synth-top
-add_signoff top-early 2 top-synthesis signoff/adf_top.toml --early build/syn/adf_top/synth.v
+add_signoff top-early 2 top-synthesis,stage-eco-source signoff/adf_top.toml --early build/syn/adf_top/synth.v
 add bench-widths 3 "" "" make bench-widths
 add four-state 2 "" "" make fourstate
 

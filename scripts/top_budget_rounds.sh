@@ -1,6 +1,7 @@
 #!/bin/bash
 # Budget rounds on the routed top (flow/top.mk, 12_eco): finish the layout, list the changes in flat
-# timing, apply them and route again, until a round lists none or the rounds run out. The layout tool can
+# timing under the top's own references of that layout, apply them and route again, until a round lists
+# none or the rounds run out. The layout tool can
 # end a failed script with status 0, so each step is judged by the file or line that it must write.
 
 set -u
@@ -24,8 +25,16 @@ for round in $(seq 1 "$rounds"); do
     TOP_DIR="$dir" $PNR flow/top/13_final.tcl > "$dir/13_final.log" 2>&1
     test -f "$dir/final.spef" || fail "round $round: the final step wrote no parasitics (see $dir/13_final.log)"
 
+    # the references of this round's layout, as the top's sign-off would take them, held in a copy of the
+    # constraints at the slow corner's registers for the flat session, which holds both corners
+    scripts/flat/top_references.sh "$dir" "$dir/final.def" > "$dir/references.log" 2>&1 \
+        || fail "round $round: no references (see $dir/references.log)"
+    tclsh scripts/flat/held_references.tcl "$TOP_SDC" "$dir/references.txt" func SS "$dir/held.sdc" \
+        | sed "s/^/round $round: /"
+    test -f "$dir/held.sdc" || fail "round $round: the references were not held"
+
     # list the changes
-    TOP_NETLIST="$dir/final.v" TOP_SPEF="$dir/final.spef" BUDGET_ECO="$dir/changes.txt" \
+    TOP_NETLIST="$dir/final.v" TOP_SPEF="$dir/final.spef" TOP_SDC="$dir/held.sdc" BUDGET_ECO="$dir/changes.txt" \
         $PNR scripts/flat/budget_eco.tcl > "$dir/list.log" 2>&1
     grep -q '^budget eco: .* changes written' "$dir/list.log" \
         || fail "round $round: the list was not written (see $dir/list.log)"

@@ -1,6 +1,6 @@
-# Partinico-ADF top with spine
+# Partinico-ADF top with spine, built on the partition after the code 31 ECO in every copy
 include = ["signoff/adf_top.limits.toml", "signoff/adf_top.budgets.toml"]
-design = "designs/adf_top.json"
+design = "designs/adf_top_eco.json"
 patience = 4
 
 [files]
@@ -22,11 +22,12 @@ vars = { ADF_MODE = "shift" }
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The partition after the code 31 ECO, in every copy
 [[macro]]
 name = "adf_stage"
-lef = "build/views/adf_stage.lef"
-gds = "build/stage/final.gds"
-lib = { slow = "build/views/adf_stage_slow.lib", typical = "build/views/adf_stage_typical.lib", fast = "build/views/adf_stage_fast.lib" }
+lef = "build/views_eco/adf_stage.lef"
+gds = "build/stage_eco/final.gds"
+lib = { slow = "build/views_eco/adf_stage_slow.lib", typical = "build/views_eco/adf_stage_typical.lib", fast = "build/views_eco/adf_stage_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

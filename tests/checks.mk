@@ -87,7 +87,7 @@ scan-shift-cases: $(SCAN_CELL_DIR)/models.done $(SCAN_CASE_NETLIST) $(SCAN_CHAIN
 # Scan shift of the routed top, whose chains pass through the partition netlist
 TOP_SCAN_NETLIST := build/top/final.v
 TOP_SCAN_CHAIN_FILE := build/top/scan_chains.txt
-TOP_SCAN_MORE := build/stage/final.v
+TOP_SCAN_MORE := build/stage_eco/final.v
 TOP_SCAN_DIR := build/scan/adf_top
 
 scan-shift-top: $(SCAN_CELL_DIR)/models.done $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN_FILE) $(TOP_SCAN_MORE)

@@ -45,6 +45,61 @@ proc feed {inst net} {
   [$inst findITerm A] connect $net
 }
 
+# keep a built trunk cell in place, on its layers, at double width and spacing, untouched by repair
+proc keep_trunk_cell {inst} {
+  global trunk_layers
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+  set_dont_touch [$net getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  keep_net_on_layers $trunk_layers [$net getName]
+}
+
+# A branch that feeds one clock pin of every partition copy: a root beside the spine centre, a buffer midway
+# to each hub, a buffer at each hub and one at each row, which drives the pins of the row's two copies.
+# Both halves have the same stages over the same lengths, so the eight pins are clocked alike. Returns the
+# row buffers, south to north.
+proc partition_branch {prefix source_net pin_name x root_stages} {
+  global port_y south_hub north_hub tap_y stage_pattern block trunk_buffer channel_offset
+  set held [$source_net isDoNotTouch]
+  $source_net setDoNotTouch 0
+  set root [add_clock_buffer ${prefix}_partitions $trunk_buffer $x [expr {$port_y + $channel_offset}]]
+  feed $root $source_net
+  $source_net setDoNotTouch $held
+  set cells [list $root]
+  for {set stage 2} {$stage <= $root_stages} {incr stage} {
+    set next [add_clock_buffer ${prefix}_partitions$stage $trunk_buffer $x [expr {$port_y + $stage * $channel_offset}]]
+    feed $next [[$root findITerm Y] getNet]
+    lappend cells $next
+    set root $next
+  }
+  set rows {}
+  foreach {side hub pair} [list south $south_hub {0 1} north $north_hub {2 3}] {
+    set middle [add_clock_buffer ${prefix}_part_${side}_mid $trunk_buffer $x [expr {($port_y + $hub) / 2}]]
+    feed $middle [[$root findITerm Y] getNet]
+    set hub_buffer [add_clock_buffer ${prefix}_part_${side}_hub $trunk_buffer $x $hub]
+    feed $hub_buffer [[$middle findITerm Y] getNet]
+    lappend cells $middle $hub_buffer
+    foreach row $pair {
+      set driver [add_clock_buffer ${prefix}_part_row[expr {$row + 1}] $trunk_buffer $x [lindex $tap_y $row]]
+      feed $driver [[$hub_buffer findITerm Y] getNet]
+      lappend cells $driver
+      lappend rows $driver
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp $stage_pattern [$inst getName]] && [regexp {([0-7])$} [$inst getName] -> index]} {
+      set pin [$inst findITerm $pin_name]
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect [[[lindex $rows [expr {$index / 2}]] findITerm Y] getNet]
+    }
+  }
+  return [list $cells $rows]
+}
+
 # find the clock nets and their sinks
 set clk_net [[$block findBTerm clk] getNet]
 set reg_clk_net [[$block findBTerm reg_clk] getNet]
@@ -62,6 +117,7 @@ for {set row 0} {$row < 4} {incr row} {
 }
 set north_hub [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
 set south_hub [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
+odb::dbDoubleProperty_create $block top_clock_split_y $port_y
 puts [format "trunk: port at y %.2f, spine centre x %.2f, hubs at y %.2f and %.2f, taps at y %s" \
   $port_y $spine_x $south_hub $north_hub [join [lmap y $tap_y {format %.2f $y}] ", "]]
 
@@ -90,20 +146,21 @@ foreach {side hub rows} [list south $south_hub {0 1} north $north_hub {2 3}] {
   }
 }
 
-# hang each row's partition clock pins and the nearest top sinks on that row's tap
+# hang the partition clock pins and the top's clk sinks on the nearest row's tap
+# The partition pins stay on the taps while the taps' trees are built, so that those trees are balanced
+# against the registers inside the partitions; they move to a branch of their own afterwards.
 set gated_nets {}
 foreach sink $sinks {
   set inst [$sink getInst]
-  if {[regexp $stage_pattern [$inst getName] -> index]} {
-    set row [expr {$index / 2}]
-  } else {
-    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
-    set row 0
-    for {set candidate 1} {$candidate < 4} {incr candidate} {
-      if {abs($y - [lindex $tap_y $candidate]) < abs($y - [lindex $tap_y $row])} {
-        set row $candidate
-      }
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  set row 0
+  for {set candidate 1} {$candidate < 4} {incr candidate} {
+    if {abs($y - [lindex $tap_y $candidate]) < abs($y - [lindex $tap_y $row])} {
+      set row $candidate
     }
+  }
+  if {[regexp $stage_pattern [$inst getName]]} {
+    set row [expr {[string index [$inst getName] end] / 2}]
   }
   $sink connect [[[lindex $taps $row] findITerm Y] getNet]
   incr row_sinks($row)
@@ -127,12 +184,7 @@ foreach inst [$block getInsts] {
 }
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach inst $trunk_cells {
-  $inst setPlacementStatus FIRM
-  set_dont_touch [$inst getName]
-  set net [[$inst findITerm Y] getNet]
-  set_dont_touch [$net getName]
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  keep_net_on_layers $trunk_layers [$net getName]
+  keep_trunk_cell $inst
 }
 set_dont_touch [$clk_net getName]
 foreach tap $taps {
@@ -144,30 +196,72 @@ foreach tap $taps {
 # trees must exist before the trees below the taps are built.
 build_clock_tree_within_skew $cts_max_skew -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers
 
-# build the trees below the taps and of reg_clk
+# build the trees below the taps
 # Each tap's tree takes the partitions' clock pins with the clock latency inside that their timing view
 # gives, so the station flops are balanced to the partitions' registers.
 set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
-build_clock_tree_within_skew $cts_max_skew -clk_nets [concat $tap_nets [$reg_clk_net getName]] \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
+build_clock_tree_within_skew $cts_max_skew -clk_nets $tap_nets -root_buf $cts_root_buffer -buf_list $cts_buffers
 
-# delay each partition clock pin by one buffer behind the balanced tree
-# The top's clock paths are twice as long as a partition's, so their on-chip variation takes about 20 ps
-# more from each path across the boundary than the partition budgets allow. The later partition clock
-# gives that back to the partition inputs (chain_in to stage 0 binds), and to the hold of the operand
-# outputs, out of the setup slack of the partition outputs.
-foreach inst [$block getInsts] {
-  if {[regexp $stage_pattern [$inst getName]]} {
-    insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell $partition_clock_delay \
-      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clk
+# move the partition clk pins to a branch of their own from the trunk
+# Every path between a partition copy and a top register then parts at the trunk buffer that feeds the
+# branch, whatever the register, so the reconvergence credit that a copy gets against the top's reference
+# register is the same for every register that the constraints can pick (plan, Clocking). The leaf buffers
+# that the pins leave keep their place in the taps' trees.
+set source [set $partition_root_source]
+lassign [partition_branch clk [[$source findITerm Y] getNet] clk [expr {$spine_x - $branch_offset}] \
+  $clk_branch_root_stages] clk_branch
+detailed_placement
+foreach inst $clk_branch {
+  keep_trunk_cell $inst
+}
+
+# reg_clk: a trunk from the port at the north end down the spine to the centre, the same branch to the
+# partitions' reg_clk pins, and the register decode's tree fed from the branch's northern row
+# The register decode's tree then adds about what a partition adds inside, so the decode registers clock
+# with the partitions' reg_clk registers.
+lassign [pin_center [$block findBTerm reg_clk]] reg_port_x reg_port_y
+set reg_port_y [expr {$reg_port_y / double($dbu)}]
+set reg_x [expr {$spine_x + $branch_offset}]
+set reg_sinks [$reg_clk_net getITerms]
+foreach sink $reg_sinks {
+  $sink disconnect
+}
+set reg_port_buffer [add_clock_buffer reg_clk_port_buffer $trunk_buffer [expr {$reg_port_x / double($dbu)}] \
+  [expr {$reg_port_y - $trunk_port_inset}]]
+feed $reg_port_buffer $reg_clk_net
+set reg_trunk [list $reg_port_buffer]
+set previous $reg_port_buffer
+set reg_stages [expr {max(1, int(ceil(($reg_port_y - $port_y) / $trunk_stage_length)))}]
+for {set stage 1} {$stage <= $reg_stages} {incr stage} {
+  set y [expr {$reg_port_y - ($reg_port_y - $port_y) * $stage / double($reg_stages)}]
+  set buffer [add_clock_buffer reg_clk_trunk$stage $trunk_buffer $reg_x $y]
+  feed $buffer [[$previous findITerm Y] getNet]
+  lappend reg_trunk $buffer
+  set previous $buffer
+}
+lassign [partition_branch reg_clk [[$previous findITerm Y] getNet] reg_clk $reg_x 1] reg_branch reg_rows
+set decode_root [add_clock_buffer reg_clk_decode $trunk_buffer $reg_x [expr {$reg_port_y - 2 * $trunk_port_inset}]]
+feed $decode_root [[[lindex $reg_rows end] findITerm Y] getNet]
+set decode_net [[$decode_root findITerm Y] getNet]
+foreach sink $reg_sinks {
+  if {![regexp $stage_pattern [[$sink getInst] getName]]} {
+    $sink connect $decode_net
   }
 }
+puts "reg_clk: trunk of [llength $reg_trunk] buffers, decode tree of [llength [$decode_net getITerms]] pins"
+detailed_placement
+foreach inst [concat $reg_trunk $reg_branch [list $decode_root]] {
+  keep_trunk_cell $inst
+}
+set_dont_touch [$reg_clk_net getName]
+build_clock_tree_within_skew $cts_max_skew -clk_nets [list [$decode_net getName]] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers
 detailed_placement
 
 # time with the tree, so the port budgets count from the register mean
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
 puts "clock arrivals after the tree"
 report_top_clocks {ss ff}
 report_clock_latency -include_internal_latency
@@ -190,6 +284,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_timing {max min}
 report_partition_port_slack
+report_budget_margins "own references" ss ff $latencies $budget_target
 report_design_area
 puts "clock arrivals after repair"
 report_top_clocks {ss ff}

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/edge_straps.tcl
 read_slow_liberty
 
 read_db $top_dir/3_pins.odb
@@ -53,6 +54,7 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $v8_cut_pitch -dont_
   -max_columns $partition_stack_columns
 
 pdngen
+redraw_edge_straps
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -171,3 +171,130 @@ proc speed_partition_budgets {slow fast latencies margin strong} {
   }
   puts "budget speed: $count buffers upsized"
 }
+
+# worst budget margin of every copy by group: setup at the slow corner (the -max budget less the largest
+# outside delay) and hold at the fast corner (the smallest outside delay less the -min budget), with the
+# number of margins under the target
+proc report_budget_margins {label slow fast latencies target} {
+  global budgets min_budgets hold_only_groups stage_pattern block
+  set worst [dict create]
+  foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+    if {![regexp $stage_pattern $inst]} {
+      continue
+    }
+    set chains [llength [get_pins $inst/scan_in*]]
+    foreach clock {clk reg_clk} {
+      foreach corner [list $slow $fast] {
+        dict set means $clock $corner [copy_clock_means $inst $clock $corner [dict get $latencies $corner]]
+      }
+    }
+    foreach pin [get_pins $inst/*] {
+      set group [budget_group $pin $chains]
+      if {$group eq ""} {
+        continue
+      }
+      set clock [group_clock $group]
+      set checks {}
+      if {$group ni $hold_only_groups} {
+        set largest [setup_outside $pin $slow $clock [dict get $means $clock $slow]]
+        if {$largest ne ""} {
+          lappend checks setup [expr {[dict get $budgets $group] - $largest}]
+        }
+      }
+      set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
+      if {$smallest ne ""} {
+        lappend checks hold [expr {$smallest - [dict get $min_budgets $group]}]
+      }
+      foreach {check margin} $checks {
+        set key [list $inst $group $check]
+        if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
+          dict set worst $key [list $margin [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  set short 0
+  puts "budget margins ($label), target $target ps"
+  dict for {key entry} $worst {
+    lassign $key inst group check
+    lassign $entry margin pin
+    set flag ""
+    if {$margin < $target} {
+      set flag " SHORT"
+      incr short
+    }
+    puts [format "budget margin: %-9s %-9s %-6s %8.1f  %s%s" $inst $group $check $margin $pin $flag]
+  }
+  puts "budget margins ($label): $short of [dict size $worst] under $target ps"
+  return $short
+}
+
+# registers of a clock at the top, with their half of the trunk (south or north of the split) and their
+# distance from the clock's mean arrival, the largest over the corners, as the constraints measure it
+proc top_register_gaps {clock corners split_y} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_sinks $clock] registers
+  set times [dict create]
+  foreach corner $corners {
+    foreach pin $registers {
+      set time [clock_arrival $pin $corner $clock]
+      if {$time ne ""} {
+        dict set times [get_full_name $pin] $corner $time
+      }
+    }
+  }
+  set gaps {}
+  foreach corner $corners {
+    set values [lmap {pin entry} $times {dict get $entry $corner}]
+    set mean($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  dict for {pin entry} $times {
+    set gap [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $entry $corner] - $mean($corner))}}]]
+    set inst [[sta::sta_to_db_inst [[get_pins $pin] instance]] getLocation]
+    set half [expr {[lindex $inst 1] / double($dbu) < $split_y ? "south" : "north"}]
+    lappend gaps [list $gap $half $pin]
+  }
+  return [lsort -real -index 0 $gaps]
+}
+
+# the clk register nearest the mean on the other half of the trunk from the constraints' own pick
+proc far_half_reference {corners split_y} {
+  set pick [get_full_name [lindex [at_mean_arrival clk] 3]]
+  set gaps [top_register_gaps clk $corners $split_y]
+  set own [lsearch -exact -inline -index 2 $gaps $pick]
+  if {$own eq ""} {
+    error "the clk reference $pick is no register of the top"
+  }
+  foreach entry $gaps {
+    if {[lindex $entry 1] ne [lindex $own 1]} {
+      puts [format "clk reference: %s (%s half, %.1f ps from the mean); far half: %s (%s half, %.1f ps)" \
+        $pick [lindex $own 1] [lindex $own 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 0]]
+      return [lindex $entry 2]
+    }
+  }
+  error "no clk register on the other half of the trunk"
+}
+
+# read the top's constraints with the clk reference held at a given register
+proc read_sdc_with_clk_reference {sdc pin folder} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set line {set core [at_mean_arrival clk]}
+  if {[string first $line $text] < 0} {
+    error "no clk reference line in $sdc"
+  }
+  # get_pins takes brackets as a pattern, so the register's name is matched with them escaped
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  set held [string map [list $line "set core \[list -clock clk -reference_pin \[get_pins {$pattern}\]\]"] $text]
+  set path $folder/clk_reference.sdc
+  set file [open $path w]
+  puts -nonewline $file $held
+  close $file
+  read_sdc $path
+  set found [get_full_name [lindex [get_pins $pattern] 0]]
+  if {$found ne $pin} {
+    error "the held clk reference $pin matched $found"
+  }
+}

@@ -82,8 +82,17 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_max_skew 30
 set clock_wire_layer M5
 set trunk_layers M6-M7
-set partition_clock_delay BUFx4_ASAP7_75t_L
+# The partitions' clock branches: the clk trunk buffer that feeds the clk branch, the branches' distance west
+# (clk) and east (reg_clk) of the spine centre, their root's height above the trunk, and the longest stage of
+# the reg_clk trunk
+set partition_root_source centre_buffer
+set clk_branch_root_stages 3
+set branch_offset 4.0
+set channel_offset 1.0
+set trunk_stage_length 90.0
 set hold_margin 8
+# least margin on every partition budget, under the top's own references
+set budget_target 2.0
 # Budget pads: the buffer's delay at each corner, taken low at FF and high at SS, and the margin kept over
 # each -min budget for the changes that routing brings
 set budget_pad {cell BUFx2_ASAP7_75t_R ss 32.0 ff 11.0}

@@ -57,6 +57,11 @@ proc top_neighbour {pin} {
 set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
   HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL}
 
+# Buffers that may take the place of the top's buffer beside a partition pin whose -max is short: the
+# low-threshold ones slow down least from the fast to the slow corner.
+set fast_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # the top's buffer that drives a partition input and nothing else, if any
 proc top_only_driver {pin} {
   set net [get_nets -of_objects $pin]
@@ -74,29 +79,66 @@ proc top_only_driver {pin} {
   return ""
 }
 
-# Try each delay cell in place of the driver in this session, with the routed wires as they are, and take
-# the one whose smaller margin is the largest, as long as it meets both budgets; the driver is put back
-# before returning.
-proc best_delay_cell {pin driver group clock mean_slow mean_fast} {
+# the top's buffer next to a partition pin that serves that pin alone: the one that drives an input, or the
+# only load of an output
+proc top_only_cell {pin} {
+  if {[get_property $pin direction] eq "input"} {
+    return [top_only_driver $pin]
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set cell [[lindex $loads 0] instance]
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  if {$lib_cell ne "" && [string first / [get_full_name $cell]] < 0
+      && [regexp {^(BUFx(2|3|4|4f|5|6f)|HB[1-4]xp67)_ASAP7_75t_} [get_property $lib_cell name]]} {
+    return [get_full_name $cell]
+  }
+  return ""
+}
+
+# the smaller of a pin's setup and hold margin as the cells stand
+proc cell_score {pin group clock mean_slow mean_fast} {
+  global budgets min_budgets slow fast hold_only_groups
+  set hold_margin 1e9
+  set smallest [hold_outside $pin $fast $clock $mean_fast]
+  if {$smallest ne ""} {
+    set hold_margin [expr {$smallest - [dict get $min_budgets $group]}]
+  }
+  set setup_margin 1e9
+  if {$group ni $hold_only_groups} {
+    set largest [setup_outside $pin $slow $clock $mean_slow]
+    if {$largest ne ""} {
+      set setup_margin [expr {[dict get $budgets $group] - $largest}]
+    }
+  }
+  return [expr {min($hold_margin, $setup_margin)}]
+}
+
+# Try each candidate cell in place of the top's cell in this session, with the routed wires as they are,
+# and take the one whose smaller margin is the largest, as long as it beats the present cell; the cell is
+# put back before returning.
+proc best_delay_cell {pin driver group clock mean_slow mean_fast {candidates ""}} {
   global delay_cells budgets min_budgets margin slow fast hold_only_groups
+  if {$candidates eq ""} {
+    set candidates $delay_cells
+  }
   set cell [get_cells $driver]
   set original [get_lib_cells -of_objects $cell]
   set best ""
-  set best_score ""
-  foreach name $delay_cells {
+  set best_score [cell_score $pin $group $clock $mean_slow $mean_fast]
+  foreach name $candidates {
     set lib_cell [get_lib_cells -quiet */$name]
     if {$lib_cell eq ""} {
       error "budget eco: no delay cell $name in the libraries"
     }
     replace_cell $cell $lib_cell
-    set hold_margin [expr {[hold_outside $pin $fast $clock $mean_fast] - [dict get $min_budgets $group]}]
-    set setup_margin 1e9
-    if {$group ni $hold_only_groups} {
-      set setup_margin [expr {[dict get $budgets $group] - [setup_outside $pin $slow $clock $mean_slow]}]
-    }
-    # the cell whose smaller margin is the largest, if it meets both budgets
-    set score [expr {min($hold_margin, $setup_margin)}]
-    if {$score >= 0 && ($best_score eq "" || $score > $best_score)} {
+    # the cell whose smaller margin is the largest, if it is larger than the present cell's by a tenth of a
+    # picosecond or more
+    set score [cell_score $pin $group $clock $mean_slow $mean_fast]
+    if {$score > $best_score + 0.1} {
       set best $name
       set best_score $score
     }
@@ -137,8 +179,18 @@ foreach copy [partition_copies] {
     set smallest [hold_outside $pin $fast $clock [dict get $means $clock $fast]]
     set direction [get_property $pin direction]
 
-    # too slow: upsize the top's buffers on the worst path
-    if {$largest ne "" && $largest > [dict get $budgets $group]} {
+    # too slow, or within the margin of the -max: try the cells of the window in place of the top's buffer
+    # that serves the pin alone, then upsize the top's buffers on the worst path
+    if {$largest ne "" && $largest > [dict get $budgets $group] - $margin} {
+      if {[set driver [top_only_cell $pin]] ne "" && ![dict exists $upsized $driver]
+          && [set cell [best_delay_cell $pin $driver $group $clock [dict get $means $clock $slow] \
+              [dict get $means $clock $fast] [concat $fast_buffers $delay_cells]]] ne ""} {
+        dict set upsized $driver 1
+        lappend changes [list swap $driver $cell]
+        puts [format "budget eco: %s %s %.1f ps of %s -max, %s becomes %s" $name $group $largest \
+          [dict get $budgets $group] $driver $cell]
+        continue
+      }
       foreach buffer [top_buffers_on_path $pin $slow] {
         if {![dict exists $upsized $buffer]} {
           dict set upsized $buffer 1
@@ -153,7 +205,7 @@ foreach copy [partition_copies] {
     if {$smallest eq ""} {
       continue
     }
-    if {$smallest >= [dict get $min_budgets $group]} {
+    if {$smallest >= [dict get $min_budgets $group] + $margin} {
       continue
     }
     set short [expr {[dict get $min_budgets $group] + $margin - $smallest}]
@@ -174,7 +226,7 @@ foreach copy [partition_copies] {
       lappend changes [list weaken $neighbour]
       puts [format "budget eco: %s %s %.1f ps short, %.1f ps of room, %s weakened" $name $group $short \
         $room $neighbour]
-    } elseif {[set driver [top_only_driver $pin]] ne "" && ![dict exists $upsized $driver]
+    } elseif {[set driver [top_only_cell $pin]] ne "" && ![dict exists $upsized $driver]
               && [set cell [best_delay_cell $pin $driver $group $clock [dict get $means $clock $slow] \
                   [dict get $means $clock $fast]]] ne ""} {
       dict set upsized $driver 1

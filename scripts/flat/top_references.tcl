@@ -52,4 +52,45 @@ foreach clock {clk reg_clk} {
   puts "top references: $mode $corner $clock $pin"
 }
 close $out
+
+# For the record: the clk register nearest the mean on the other half of the trunk from the pick, measured
+# as the constraints measure it. The trunk parts north and south at the height of the clk port.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set split_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+proc half_of {pin split_y} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [expr {[lindex [$inst getLocation] 1] < $split_y ? "south" : "north"}]
+}
+lassign [::clock_arrival::measure clk] name pins means
+set words [at_mean_arrival clk]
+set pick [lindex $words [lsearch -exact $words -reference_pin]+1]
+set pick_half [half_of $pick $split_y]
+set ranked {}
+dict for {pin corners} $pins {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising clk] || [half_of $pin $split_y] eq $pick_half} {
+    continue
+  }
+  set off 0
+  dict for {at time} [dict get $rising clk] {
+    set off [expr {max($off, abs($time - [dict get $means $at]))}]
+  }
+  lappend ranked [list $off [get_full_name $pin]]
+}
+if {![llength $ranked]} {
+  error "top references: $mode $corner has no clk register on the other half of the trunk"
+}
+lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off far
+set out [open $::env(REFERENCE_FAR_OUT) w]
+puts $out "$mode $corner clk $far"
+foreach line [split [string trim [exec cat $::env(REFERENCE_OUT)]] "\n"] {
+  if {[lindex $line 2] eq "reg_clk"} {
+    puts $out $line
+  }
+}
+close $out
+puts [format "top references: %s %s clk on the other half (%s of the pick's %s half): %s, %.2f ps from the mean" \
+  $mode $corner [expr {$pick_half eq "south" ? "north" : "south"}] $pick_half $far [expr {$off * 1e12}]]
 puts "top references: done"

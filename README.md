@@ -11,31 +11,26 @@ backpressure. The field width of the crossbar is 16 bits.
 
 <img src="runs/signoff-2-top.png" width="120" alt="Merged top stream with the eight partitions, M2, M3 and the spine's M7">
 
-This is release 1.3, commit f961b04. Sign-off passes at both levels with its
-release bars, but two of the project's own checks miss their targets (the
-budget gate of the 1.3 top and the kit's deck on clips around its ECO), and
-the gate of release 1.2 still fails on the 1.2 top, so the release is not
-signed off in full. Release 1.3 adds a timing ECO on the routed
-top after its strap ECO (`make top-timing`, eco/README.rst) and moves the
-flat checks of every copy's port budgets onto the top's own clock
-references: for each clock, the register that the top's sign-off counts the
-top's port budgets from, at each corner its own, read from a file that a make
-step writes for each top layout. A change inside a partition can no longer
-move them. The ECO swaps the top's cells beside short partition pins in their
-footprints and puts delay cells in front of the short inputs that no swap
-serves, with every released cell in place and every other net held.
+The last release is 1.3, commit f961b04 (runs/release-1.3.rst). The tops of
+releases 1.1 to 1.3 are built from their release commits (d891ed1, 7808e91,
+f961b04); this tree builds the 1.4 top instead, which is not released.
 
-The clean `make signoff` run of commit f961b04 (runs/release-1.3.rst) gave
-SIGNOFF PASS for the released partition, the partition after its code 31
-ECO, the top after both ECOs of release 1.2 and the top after its timing
-ECO, and rebuilt the released layouts of 1.1 and 1.2 byte-identically.
-`signoff run --release` passed on the 1.3 top. The budget gate of the 1.3
-top misses: 26 group margins stay below 2 ps, the worst -20.4 ps. The output
-groups end at a top port behind one buffer and count from one station
-register, whose clock lies about 20 ps from the copies on the far side of the
-spine, so no top ECO on the port paths recovers them (runs/eco-4.rst). The
-release 1.2 gate (`stage-eco-gate`) keeps judging the 1.2 top and stays
-listed as its miss.
+The 1.4 top is rebuilt on the partition after its code 31 ECO in every copy,
+with clock trees that put the top's registers and the copies' registers in
+one frame (plan, *Clocking*): the partition pins of `clk` and `reg_clk` hang
+on branches of their own, so that every path between a copy and a top
+register parts at the trunk's centre and the credit no longer depends on the
+register that the top's constraints pick. The die-edge M9 straps are drawn
+in the grid step, the budget rounds plan each round under that layout's own
+references, and the flat checks read the flops' views as sign-off reads them.
+On the working build (runs/top-rebuild-1.rst) the budget gate of the 1.4 top
+fails with 19 group margins below 2 ps, all in `op` and `scan_out` (worst
+-17.2 ps); every other group of both clocks is at 2 ps or more. Flat hold
+misses by -2.2 ps at 3 ends. The 1.4 top has not been signed off, and
+`make signoff` has not been run on this tree (signoff/pending).
+
+The figures in the table are those of release 1.3 unless the run column
+names top-rebuild-1.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +42,7 @@ listed as its miss.
 | address port to operand port | at most 5 cycles | 3 cycles | testbench, every run |
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
-| port budgets of one partition SDC | every copy within them by 2 ps, under the top's own references | missed: 26 group margins below 2 ps; worst `reg_out` setup -20.4 ps (`u_stage0`, `u_stage1`), `scan_out` setup -9.1 ps, `op` setup -7.4 ps, `addr` setup -3.0 ps; 27 below 2 ps before the ECO | release-1.3 (`top-timing-gate`), eco-4 |
+| port budgets of one partition SDC | every copy within them by 2 ps, under the top's own references | 1.4 top: missed, 19 group margins below 2 ps, all `op` and `scan_out` (worst `scan_out` setup -17.2 ps of `u_stage4`, `op` setup -7.4 to -13.3 ps); 1.3 top: 26 below 2 ps | top-rebuild-1 (`top-budget-gate`), release-1.3 |
 | scan chains | at most 250 flops | partition after the ECO 244, top 242 | eco-3, signoff-3 |
 | SLVT share | at most 25% of cells | partition after its ECO 0.7%, top after its timing ECO 10.4% | release-1.3 (`vt-share`) |
 | partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; 20,295.4 um² | signoff-3 |
@@ -100,29 +95,18 @@ of 1.1 and 1.2 rebuilt byte-identically (runs/release-1.3.rst).
 
 What is open, or was not run:
 
-- `top-timing-gate`: every copy's budget margins on the top after its timing
-  ECO, under the top's own references, at 2 ps: 26 group margins below it,
-  the worst `reg_out` setup -20.4 ps of `u_stage0` and `u_stage1`. The
-  output groups end at a top port behind one buffer and count from one
-  station register, whose clock lies about 20 ps from the copies on the far
-  side of the spine. The ECO's own delay cells and wires moved the `clk`
-  reference at SS from `u_station0` to `u_station4`, and with it which side
-  misses. A rebalance of the top's clock tree would close it, and is a
-  rebuild of the top (runs/eco-4.rst). Listed in `signoff/pending`.
-- The kit's deck on 37 clips around the timing ECO: V2.M3.AUX.2 23 to 25,
-  V5.M6.AUX.2 281 to 287 and six new M5.S.5 markers in two clips, of rules
-  that the router does not model and that the released routing carries
-  (runs/eco-4.rst). Not fixed.
-- `stage-eco-gate`, the miss of release 1.2, which keeps judging the top of
-  1.2: every copy's budget margins on the ECO's netlist and parasitics: `u_stage0` and `u_stage1` hold `addr` -0.8 and -0.7 ps,
-  `u_stage6` and `u_stage7` setup `scan_out` -1.3 and -0.3 ps. The top's
-  constraints take as clk reference the register whose clock lies nearest
-  the mean of every register. The ECO moves the partition's mean register
-  clock by +0.47 ps at SS, another register is picked, and the clock
-  reconvergence credit of the copies' port paths changes by up to 13 ps.
-  With the released reference held (`make eco-flat-rebudget-pinned`), every
-  copy is within its budgets, the smallest margin +0.2 ps. Listed in
+- `top-budget-gate`, the 1.4 top: 19 group margins below 2 ps, all `op` and
+  `scan_out` (runs/top-rebuild-1.rst). Their window between the `-max` at SS
+  and the `-min` at FF is narrower than 4 ps in the copies' frame. Listed in
   `signoff/pending`.
+- The 1.4 top has had no sign-off run, no `make signoff` and no `--release`;
+  flat hold misses by -2.2 ps at 3 ends, and the threshold share, scan shift
+  through the top's chains and the kit's deck were not run on it. Listed in
+  `signoff/pending` as `adf_top`.
+- The misses of releases 1.2 and 1.3 (`stage-eco-gate`, `top-timing-gate`,
+  the deck on clips around the 1.3 timing ECO) judged tops that this tree no
+  longer builds; they stand in their release records (runs/release-1.2.rst,
+  runs/release-1.3.rst, runs/eco-4.rst).
 - The kit's deck on 60 clips around the ECO: M4.S.5 5,599 to 6,797 and M5.S.5
   1,699 to 2,326, rules of parallel run on adjacent tracks that the router
   does not know and that the released routing breaks at the same rate, and
@@ -132,19 +116,14 @@ What is open, or was not run:
 - Sign-off's drc draws its windows at random (45 of the partition's 221),
   and they held 34% of the ECO's regions (runs/eco-3.rst). The kit's whole
   deck was not run on the whole partition.
-- The grid step of the top flow still draws the narrow channel straps, and
-  the ECO of release 1.1 corrects them after routing.
 
-Known weaknesses: the top's references are registers near a mean, so any
-change of the top's wiring can pick another station and move every copy's
-output margins by up to 21 ps; the reference file must be written again for
-each top layout. The timing ECO's plan takes 18 minutes, since each trial of a
-delay cell times the flat design again. The earlier flat checks (`make
-flat-timing`, `make flat-rebudget` and their ECO forms) read the kit's flop
-views as they are, in which a clock gate whose test enable is held at 1
-passes no rising edge, so in `shift` they leave the gated registers untimed;
-the checks of the timing ECO read the views as sign-off does. The top's sign-off hold falls from
-+6.5 to +3.7 ps with the ECO. The flat setup slack after the code 31 ECO is
+Known weaknesses: the top's references are registers near a mean; on the 1.4
+top every copy's credit against them is that of the trunk to its centre,
+whatever register is picked, but the branch depth that puts the copies on the
+top's mean was set on one routed layout, since the tree step's estimates of
+the top's trees are about 40 ps short at SS. The budget rounds make over a
+thousand changes a round and did not reach a round without changes in three.
+The flat setup slack after the code 31 ECO is
 +1.1 ps, on the merge valid path into a field clock gate. Nine of the
 mutants that the bench catches at the top are caught by profile writes chosen
 for the current draw (`EXTRA_FIELD` in the bench), since every code in every
@@ -183,26 +162,21 @@ passed and failed. In a clean clone of commit 42a69a2 it passed 18 of 18 in
 | `make stage-place` | the partition from floorplan to detailed placement |
 | `make stage-final stage-views` | the routed partition, its stream and its abstract and timing views |
 | `make top-place` | the top from floorplan to detailed placement on the partition's views |
-| `make top-final` | the routed top, with its budget rounds after routing (step `12_eco`), and its stream merged with the partition's; the partition and its views are built first when they are missing |
-| `make top-eco` | the die-edge strap ECO on the routed top, its stream merged with the partition after its code 31 ECO, and pictures of both edges before and after, in `build/top_eco/` |
+| `make top-final` | the routed top on the partition after its code 31 ECO, with its budget rounds after routing (step `12_eco`, planned under each round's own references), and its stream merged with the partition's |
 | `make stage-eco-src` | the patched copy of the RTL, model and testbench in `build/stage_eco/src/` |
 | `make stage-eco stage-eco-views` | the code 31 ECO on the routed partition, its stream and its views, in `build/stage_eco/` and `build/views_eco/` |
 | `make eco-bench-widths`, `make eco-bench-fault` | every testbench run of the patched copy at 16, 32 and 64 bits, and the planted decode fault that the bench must catch |
-| `make stage-eco-frozen`, `make stage-eco-equiv`, `make stage-eco-scan-shift`, `make stage-eco-scan-shift-top`, `make stage-eco-fourstate` | the ECO's own checks |
-| `make stage-eco-gate` | the partition's views before and after the ECO, then every copy's budget margins on the ECO's netlist |
+| `make stage-eco-frozen`, `make stage-eco-equiv`, `make stage-eco-scan-shift`, `make stage-eco-fourstate` | the ECO's own checks |
 | `make stage-eco-deck`, `make stage-eco-drc-cover`, `make stage-eco-enable-paths` | the kit's deck on clips around the ECO before and after (about 35 minutes on six cores, not part of `make signoff`), the share of those clips that sign-off's drc windows held, and the paths into the field clock gates |
 | `make bench-widths` | every testbench run at 16, 32 and 64 bits |
 | `make fourstate`, `make scan-shift`, `make scan-shift-top`, `make vt-share` | the project's own checks |
-| `make flat-timing`, `make top-clock-report`, `make flat-rebudget` | flat timing across both levels, the two-level clock report and each copy's budget margins |
-| `make eco-flat-timing`, `make eco-clock-report`, `make eco-flat-rebudget` | the same three on the top after its ECO with the partition after its ECO in every copy |
-| `make eco-flat-rebudget-pinned` | the budget margins after the ECO with the top's clk reference held at the register of release 1.1; a report that judges nothing |
+| `make top-tree-margins` | every copy's budget margins on the tree step's database, under the top's pick and under the register nearest the mean on the other half of the trunk |
+| `make flat-timing`, `make top-clock-report` | flat timing across both levels in both modes, and the clock report of `clk` and `reg_clk` at both levels and both corners |
+| `make top-budget-gate`, `make top-budget-record` | every copy's budget margins under the top's own references (judged at 2 ps) and, for the record, under the flat pick and under the register on the other half of the trunk |
+| `make top-references-cases`, `make top-references-match` | the budget checks on a missing reference file, a missing entry and a register that the design does not hold, and the reference file against the registers of the top's last sign-off |
 | `make top-stream-picture` | a picture of the merged top stream |
-| `make top-timing` | the timing ECO of the top after its strap ECO, in two rounds, with its stream, in `build/top_timing/` |
-| `make top-timing-gate`, `make top-timing-before`, `make top-timing-references-report` | every copy's budget margins under the top's own references on the top after its timing ECO (judged at 2 ps) and before it, and, for the record only, under the flat picks of release 1.1 and 1.2 |
-| `make top-timing-references-cases`, `make top-timing-references-match` | the budget checks on a missing reference file, a missing entry and a register that the design does not hold, and the reference file against the registers of the top's last sign-off |
-| `make timing-flat-timing`, `make timing-clock-report`, `make timing-scan-shift-top`, `make top-timing-deck` | flat timing, the clock report and scan shift of the top after its timing ECO, and the kit's deck on clips around it (about 12 minutes on four cores, not part of `make signoff`) |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/`, the partition's from its code 31 ECO and the top's from its timing ECO |
-| `make signoff` | both levels and all three ECOs rebuilt; the released partition, the partition after its ECO, the top after both ECOs of 1.2 and the top after its timing ECO signed off with `signoff --record`, the views gate run before the 1.2 top is judged, and the own checks and the timing ECO's checks run beside the sign-off runs, with a log of each part in `build/signoff_logs/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/`, the partition's from its code 31 ECO and the top's from the top built on it |
+| `make signoff` | the partition, its code 31 ECO and the top on it rebuilt; the released partition, the partition after its ECO and the top signed off with `signoff --record`, every own check of the partition and its ECO (`make stage-checks`) and of the top (`make top-checks`) run beside the sign-off runs, and the reference file held to the top's sign-off, with a log of each part in `build/signoff_logs/`; not yet run on this tree |
 
 `build/` is the output folder. Make it a link to a cache folder if you want
 results kept between checkouts.
