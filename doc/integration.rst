@@ -88,7 +88,9 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``reg_clk`` must run whenever either reset is asserted, because
-every reset inside the design is synchronous. The insertion delay from the
+every reset inside the design is synchronous. Either clock may stop while no
+header is in flight, ``reg_req`` and ``reg_ack`` are low and neither reset is
+asserted. The insertion delay from the
 top's ``clk`` port stays within the cap given in the plan, and you balance the
 tree that drives ``clk`` to your match and action blocks against it. The port
 budgets of the top count from the mean clock arrival at its registers.
@@ -105,8 +107,9 @@ so that every packet is processed whole. A packet in flight when ``op_ready``
 falls is lost.
 
 ``scan_en`` must be 0 in functional operation. A scan shift leaves the RAM
-untouched but not the flops, so assert both resets after scan before you use
-the design again.
+untouched but not the flops. The first cycles after ``scan_en`` falls run from
+the shifted state and can write the RAM, so after scan assert both resets and
+write the RAM, the staging register and the profiles again.
 
 
 Register port software rules
@@ -117,8 +120,8 @@ The register port is write only, with one four-phase transfer at a time on
 
 * After power-up, write all eight staging words before the first commit. The
   staging register keeps its contents after a commit.
-* After every ``rst_n``, write the profiles again. ``rst_n`` clears every
-  profile enable but not the RAM.
+* After every ``rst_n``, write every field of the profiles again, disabled ones
+  included. ``rst_n`` clears every profile enable but not the RAM.
 * Rewrite only profiles that no header in flight uses, since a profile in use
   can be seen half rewritten.
 * Never rewrite a striped entry in place. Write both halves at an unused
@@ -129,7 +132,8 @@ The register port is write only, with one four-phase transfer at a time on
   or a reset interrupts it, drop the request. Keep it low and watch
   ``reg_ack`` for the time that the interface gives after a drop, and retry
   the transfer unless an acknowledge arrived then. Every write is idempotent,
-  so a retry is always safe.
+  so a retry is always safe. A commit's time counts from an idle slot, so time
+  a commit out only after its stage has been offered idle slots for that long.
 * A commit is acknowledged only after an idle slot (``addr_valid`` 0 with
   ``addr_idle`` 1) reaches that stage, so the match block must offer idle
   slots while commits are pending.

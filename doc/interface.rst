@@ -460,7 +460,8 @@ Transfers
 ~~~~~~~~~
 
 The register port is write only and carries one transfer at a time, with a
-four-phase handshake on ``reg_clk``.
+four-phase handshake on ``reg_clk``. ``clk`` must run more than four times as
+fast as ``reg_clk``, and neither clock faster than its rated frequency.
 
 1. The requester sets ``reg_addr`` and ``reg_data`` and raises ``reg_req``
    while ``reg_ack`` is low. Address and data stay stable while ``reg_req`` is
@@ -481,8 +482,8 @@ A staging write, a profile write or an unmapped write is acknowledged within
 12 ``reg_clk`` cycles of the edge that takes it. A commit waits for an idle
 slot and is acknowledged within the same time after the slot. At the top,
 ``reg_req`` passes two registers on its way to the partition and the
-acknowledge passes one, so the top adds three ``reg_clk`` edges to these
-times, and ``reg_ack`` falls at the third edge after the one that samples
+acknowledge passes one, so the top adds three ``reg_clk`` edges to the times
+counted from the take and one to a commit's time counted from its slot, and ``reg_ack`` falls at the third edge after the one that samples
 ``reg_req`` low.
 
 A requester that drops ``reg_req`` before ``reg_ack`` rises abandons the
@@ -533,8 +534,9 @@ Table writes seen from the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An idle slot is a cycle in which the address port is sampled with
-``addr_valid`` 0 and ``addr_idle`` 1. A commit uses one idle slot sampled
-after its request was taken and before ``reg_ack`` rises. A header sampled
+``addr_valid`` 0 and ``addr_idle`` 1. A commit uses the first idle slot
+sampled at or after the third ``clk`` edge after the edge that takes it (the
+fourth when the first synchronizer sample misses). A header sampled
 before that slot reads the old entry and a header sampled after it reads the
 new entry. Because the slot cannot be seen at the ports, a header at the same
 index sampled between the request and the acknowledge may read either, but
@@ -568,7 +570,8 @@ least 8 cycles of its own clock, with both clocks running.
        acknowledged. The port can hold a request meanwhile.
    * - ``reg_rst_n``
      - the held transfer and ``reg_ack`` at both levels, and the quiet window
-       is restarted
+       is restarted. ``reg_ack`` at the top is 0 from one ``reg_clk`` edge
+       after ``reg_rst_n`` reaches the partitions.
      - ``reg_req`` is ignored
 
 Neither reset clears the RAM, the staging register, the profile selects or the
@@ -578,8 +581,12 @@ Operand and forwarded outputs.
 Outcomes of each reset alone:
 
 * A request still held when ``rst_n`` ends is a new transfer. It is executed
-  and acknowledged after ``rst_n`` ends, even if it had taken effect before the
-  reset.
+  after ``rst_n`` ends, even if it had taken effect before the reset. It is
+  acknowledged within 12 ``reg_clk`` cycles after ``rst_n`` ends, or after its
+  slot for a commit, with the top's edges as under Transfers. At the top, this
+  includes a request that falls at the top port less than three ``reg_clk``
+  cycles before ``rst_n`` rises there, which may be carried out again after
+  ``rst_n``.
 * A request still held when ``reg_rst_n`` ends is a new transfer as well. It is
   taken after the quiet window, executed and acknowledged.
 * A transfer that a reset interrupts, and that the requester drops, is an
