@@ -193,10 +193,11 @@ because ``clk`` runs more than four times faster than ``reg_clk``. A done is
 therefore never taken as the answer to a later transfer. The handshake rules,
 the window included, are given in *Partinico-ADF interface*.
 
-The top registers its register port, decodes the stage number from
-``reg_addr[19:17]``, drives ``reg_addr[16:0]`` and ``reg_data`` from registers
-to all eight partitions, and sends the request from a register to the
-addressed partition alone. ``reg_ack`` is the registered OR of the eight
+The top registers its register port and decodes the stage number from
+``reg_addr[19:17]``. A second register drives ``reg_addr[16:0]`` and
+``reg_data`` to all eight partitions and the request to the addressed
+partition alone, so that a partition takes request, address and data of one
+port cycle. ``reg_ack`` is the registered OR of the eight
 partition acknowledges, since only the addressed partition can raise one. No
 top register-port path runs combinationally from port to port.
 
@@ -303,7 +304,7 @@ The port registers alone number 1,648 at 16 bits (address 15, forwarded-in
 
 The top holds the eight stations, 8 × (512 + F) flops (4,352 at 16 bits), four
 ``clk`` flops for the core reset synchronizer, its distribution register and
-``op_ready``, and 65 ``reg_clk`` flops for the register decode and the port
+``op_ready``, and 114 ``reg_clk`` flops for the register decode and the port
 reset. Its ``clk`` flops number 4,356 at 16 bits.
 
 Planned size
@@ -341,7 +342,7 @@ below it (*Field width sizing*). The count is made up as follows.
 
 Halving the field width doubles F and S together, so the crossbar grows as
 their product, which is why 16 bits lands above the estimate while 32 bits
-lands below it. The top was planned at 17,000 cells and synthesizes to 9,378
+lands below it. The top was planned at 17,000 cells and synthesizes to 9,484
 cells without its partitions. The routed sizes of both levels are given in
 the README with the run that measured them.
 

@@ -13,7 +13,7 @@ module adf_reg_decode (
     // partition register ports
     output reg  [7:0]  req_stage,
     output wire [19:0] stage_addr,
-    output wire [31:0] stage_data,
+    output reg  [31:0] stage_data,
     input  wire [7:0]  stage_ack
 );
 
@@ -41,12 +41,16 @@ generate
     end
 endgenerate
 
+// Register address and data with the request, so that the partition takes all three from one port cycle
+reg [16:0] stage_word;
+
 always @(posedge reg_clk) begin
     req_stage <= {8{req_q}} & stage_hit;
+    stage_word <= addr_q[16:0];
+    stage_data <= data_q;
 end
 
-assign stage_addr = {3'b000, addr_q[16:0]};
-assign stage_data = data_q;
+assign stage_addr = {3'b000, stage_word};
 
 // Collect the acknowledge, only the addressed stage can raise one
 always @(posedge reg_clk) begin

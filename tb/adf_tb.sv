@@ -507,6 +507,10 @@ module adf_tb;
     int           queued_done;
     bit           transfer_queued;
     logic [31:0]  port_state;
+    // A write parked on the idle port in place of the scrambled values, one that no request asks for
+    bit           decoy_on;
+    logic [19:0]  decoy_addr;
+    logic [31:0]  decoy_data;
 
     function automatic bit is_commit(input logic [19:0] addr);
         return addr[16:0] == COMMIT_WORD;
@@ -559,8 +563,13 @@ module adf_tb;
 
     // Address and data are only held while the request is high, so scramble them otherwise
     function automatic void scramble_port();
-        reg_addr = next_random(port_state);
-        reg_data = next_random(port_state);
+        if (decoy_on) begin
+            reg_addr = decoy_addr;
+            reg_data = decoy_data;
+        end else begin
+            reg_addr = next_random(port_state);
+            reg_data = next_random(port_state);
+        end
     endfunction
 
     // Profiles of a stage that the write in flight or the next one may change
@@ -792,6 +801,18 @@ module adf_tb;
             drops_asked++;
             while (drops_asked != drops_done) @(posedge reg_clk);
         end
+    endtask
+
+    // Drop the next request once the top has sampled it high at the given number of edges, and give the first
+    // top edge whose request its partition can take
+    task automatic reg_drop_after(input int edges, output int open_edge);
+        int s;
+        while (raise_waiting() || queued.size() > 0 || agent_state != AGENT_REQUEST) @(posedge reg_clk);
+        s = transfer_addr[19:17];
+        open_edge = (clear_edge[s] > release_edge ? clear_edge[s] : release_edge) + QUIET_REACH;
+        repeat (edges - 1) @(posedge reg_clk);
+        drops_asked++;
+        while (drops_asked != drops_done) @(posedge reg_clk);
     endtask
 
     // Wait for the transfer in flight to be acknowledged, within a limit
@@ -1063,6 +1084,7 @@ module adf_tb;
         queued_total = 0;
         queued_done = 0;
         transfer_queued = 1'b0;
+        decoy_on = 1'b0;
         gap = 0;
         gap_needed = 0;
         latency_worst_reg = 0;
@@ -1623,6 +1645,103 @@ module adf_tb;
         clk_cycles(30);
     endtask
 
+    // Abandoned staging writes with a decoy on the port
+    //
+    // A staging write to word 0 of a stage is dropped around the edge that takes it, while a write of profile 0
+    // field f, enabled on local field 0, waits on the port from the drop on. The partition may carry out the
+    // staging write or nothing, so field f of profile 0 must stay off.
+
+    // Park the write of profile 0 field f of stage s on the idle port
+    function automatic void park_decoy(input int s, input int f);
+        decoy_addr = stage_addr(s, PROFILE_BASE + f);
+        decoy_data = 32'h100;
+        decoy_on = 1'b1;
+    endfunction
+
+    // Send one header on profile 0 of stage s and check field f
+    task automatic expect_field_off(input int s, input int f, input string what);
+        @(posedge clk);
+        shot[s] = 1'b1;
+        shot_valid[s] = 1'b1;
+        shot_idle[s] = 1'b0;
+        shot_index[s] = 0;
+        shot_profile[s] = 0;
+        shot_chain[s] = 1'b0;
+        clk_cycles(4);
+        @(negedge clk);
+        if (op_valid[s] !== 1'b1) begin
+            fail($sformatf("%s: no operand for the header on profile 0", what));
+        end else if (op_field_valid[s * NF + f] !== 1'b0) begin
+            fail($sformatf("%s: stage %0d profile 0 field %0d was enabled by a write that was never requested",
+                           what, s, f));
+        end
+    endtask
+
+    // Wait out the drop window, retry the staging write and check the profile
+    task automatic close_abandoned(input int s, input int f, input logic [31:0] word, input int open_edge,
+                                   input string what, inout int met);
+        int last_edge;
+        int take_edge;
+        while (agent_state == AGENT_DROPPED) @(posedge reg_clk);
+        decoy_on = 1'b0;
+        last_edge = clear_edge[s] - 1;
+        take_edge = request_edge > open_edge ? request_edge : open_edge;
+        note($sformatf("%s: sampled high at top edges %0d to %0d, first edge its partition can take %0d, profile 0 field %0d parked from the drop on",
+                       what, request_edge, last_edge, take_edge, f));
+        if (last_edge == take_edge) met++;
+        reg_write(stage_addr(s, 0), word);
+        expect_field_off(s, f, what);
+    endtask
+
+    // One-cycle request to an idle port, then requests raised as the last acknowledge falls, held 1 to 4 edges
+    task automatic abandon_in_window(input int s);
+        logic [31:0] word;
+        int open_edge;
+        int met;
+        met = 0;
+        word = data_random();
+        park_decoy(s, 0);
+        reg_raise(stage_addr(s, 0), word);
+        reg_drop_after(1, open_edge);
+        close_abandoned(s, 0, word, open_edge, "one-cycle request to an idle port", met);
+
+        for (int edges = 1; edges <= 4; edges++) begin
+            word = data_random();
+            park_decoy(s, edges);
+            reg_queue(stage_addr(s, 1), data_random());
+            reg_queue(stage_addr(s, 0), word);
+            reg_drop_after(edges, open_edge);
+            close_abandoned(s, edges, word, open_edge,
+                            $sformatf("request raised as the last acknowledge fell, %0d-edge hold", edges), met);
+        end
+        if (met == 0) fail("no abandoned request in the quiet window was dropped at the edge that takes it");
+    endtask
+
+    // Requests held through reg_rst_n and dropped two edges before to two edges after the first one open to them
+    task automatic abandon_after_reset(input int s);
+        logic [31:0] word;
+        int f;
+        int met;
+        met = 0;
+        for (int hold = QUIET_REACH - 1; hold <= QUIET_REACH + 3; hold++) begin
+            word = data_random();
+            f = hold - QUIET_REACH + 1;
+            park_decoy(s, f);
+            fork
+                reg_reset_pulse(RESET_MIN_CYCLES);
+                begin
+                    reg_cycles(2);
+                    reg_raise(stage_addr(s, 0), word);
+                end
+            join
+            reg_cycles(hold - 1);
+            reg_drop();
+            close_abandoned(s, f, word, release_edge + QUIET_REACH,
+                            $sformatf("request held through reg_rst_n, dropped %0d edges after it", hold), met);
+        end
+        if (met == 0) fail("no request held through reg_rst_n was dropped at the edge that takes it");
+    endtask
+
     // reg_rst_n alone
     task automatic reg_reset_pulse(input int cycles);
         @(posedge reg_clk);
@@ -1723,6 +1842,9 @@ module adf_tb;
         reg_reset_during_write(RESET_MIN_CYCLES, 45);
         ack_limit = 80;
         set_all_modes(MODE_IDLE);
+
+        note("staging writes to stage 2 held through reg_rst_n and abandoned as the partition can first take them");
+        abandon_after_reset(2);
         clk_cycles(30);
     endtask
 
@@ -1927,6 +2049,9 @@ module adf_tb;
                        quiet_after_reset));
         if (quiet_after_drop != 8 * (BACK_TO_BACK - 1)) fail("back-to-back writes did not all meet the window after a drop");
         if (quiet_after_reset != 2) fail("the requests around reg_rst_n did not both meet the window");
+
+        note("staging writes to stage 2 abandoned at an idle port and as the quiet window ends");
+        abandon_in_window(2);
         clk_cycles(30);
     endtask
 
