@@ -243,20 +243,51 @@ lassign [partition_branch reg_clk [[$previous findITerm Y] getNet] reg_clk $reg_
 set decode_root [add_clock_buffer reg_clk_decode $trunk_buffer $reg_x [expr {$reg_port_y - 2 * $trunk_port_inset}]]
 feed $decode_root [[[lindex $reg_rows end] findITerm Y] getNet]
 set decode_net [[$decode_root findITerm Y] getNet]
+set reset_sinks {}
 foreach sink $reg_sinks {
-  if {![regexp $stage_pattern [[$sink getInst] getName]]} {
+  set name [[$sink getInst] getName]
+  if {[string match u_reset_dist.* $name]} {
+    lappend reset_sinks $sink
+  } elseif {![regexp $stage_pattern $name]} {
     $sink connect $decode_net
   }
 }
-puts "reg_clk: trunk of [llength $reg_trunk] buffers, decode tree of [llength [$decode_net getITerms]] pins"
+
+# feed the port reset synchronizer at the spine centre from the nearest row of the branch
+# Left on the decode's tree, these few flops 330 um south of the decode would stretch it to four levels and
+# clock the decode far behind the partitions' reg_clk registers.
+set reset_y 0.0
+foreach sink $reset_sinks {
+  lassign [[$sink getInst] getLocation] x y
+  set reset_y [expr {$reset_y + $y / double($dbu) / [llength $reset_sinks]}]
+}
+set reset_row [lindex $reg_rows 0]
+foreach row $reg_rows {
+  if {abs([lindex [$row getLocation] 1] / double($dbu) - $reset_y) <
+      abs([lindex [$reset_row getLocation] 1] / double($dbu) - $reset_y)} {
+    set reset_row $row
+  }
+}
+set reset_root [add_clock_buffer reg_clk_reset $trunk_buffer $reg_x $reset_y]
+feed $reset_root [[$reset_row findITerm Y] getNet]
+foreach sink $reset_sinks {
+  $sink connect [[$reset_root findITerm Y] getNet]
+}
+puts "reg_clk: trunk of [llength $reg_trunk] buffers, decode tree of [llength [$decode_net getITerms]] pins,\
+  [llength $reset_sinks] reset flops fed from [$reset_row getName]"
 detailed_placement
-foreach inst [concat $reg_trunk $reg_branch [list $decode_root]] {
+foreach inst [concat $reg_trunk $reg_branch [list $reset_root]] {
   keep_trunk_cell $inst
 }
 set_dont_touch [$reg_clk_net getName]
+
+# build the decode's tree, then keep its root
+# The root's output net is held only after the tree is built, since the tree builder leaves a held net
+# unbuffered and one buffer would then drive every decode register.
 build_clock_tree_within_skew $cts_max_skew -clk_nets [list [$decode_net getName]] \
   -root_buf $cts_root_buffer -buf_list $cts_buffers
 detailed_placement
+keep_trunk_cell $decode_root
 
 # time with the tree, so the port budgets count from the register mean
 set ::clock_tree_built 1
