@@ -197,14 +197,17 @@ $(TOP_DIR)/final_stream.png: $(TOP_DIR)/final.gds scripts/top_gds_picture.py
 
 # Budget rounds on the routed top. Each round finishes the layout as it stands, lists in flat timing (the
 # top with the partition under every copy) the changes that bring each copy's outside delays within the
-# partition's budgets, applies them to the routed database and routes the touched nets again. The rounds
-# end when a round lists no change, or after TOP_ECO_ROUNDS; the final step and make flat-rebudget judge
-# the result.
+# partition's budgets, and pads the top registers whose input-port hold at FF is under the flow's hold
+# margin, applies them to the routed database and routes the touched nets again. The rounds end when a
+# round lists no change, or after TOP_ECO_ROUNDS; the final step and make flat-rebudget judge the result.
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_PAD_FF ?= 11
 TOP_ECO_PAD_SS ?= 32
 TOP_ECO_MARGIN ?= 2
+# the hold margin of the flow's own repair (settings, hold_margin), kept on the top's input ports
+TOP_ECO_PORT_HOLD_MARGIN ?= 8
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_route.odb scripts/top_budget_rounds.sh scripts/flat/budget_eco.tcl \
+		scripts/flat/port_hold.tcl \
 		scripts/flat/held_references.tcl $(REFERENCE_INPUTS) \
 		flow/top/budget_eco.tcl flow/top/budgets.tcl flow/top/13_final.tcl scripts/flat/outside.tcl \
 		scripts/flat/flat_design.tcl $(TOP_STAGE_NETLIST) $(TOP_STAGE_SPEF) $(TOP_STAGE_SDC) $(TOP_SDC) \
@@ -213,7 +216,7 @@ $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_route.odb scripts/top_budget_rounds.sh scri
 	@rm -f $@
 	@$(TOP_ENV) $(call flat_env,,$(TOP_SDC)) $(REFERENCE_ENV) PNR="$(PNR)" TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		BUDGET_PAD_FF=$(TOP_ECO_PAD_FF) BUDGET_PAD_SS=$(TOP_ECO_PAD_SS) BUDGET_MARGIN=$(TOP_ECO_MARGIN) \
-		bash scripts/top_budget_rounds.sh > $(TOP_DIR)/12_eco.log 2>&1 && test -f $@ \
+		PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) bash scripts/top_budget_rounds.sh > $(TOP_DIR)/12_eco.log 2>&1 && test -f $@ \
 		|| (tail -30 $(TOP_DIR)/12_eco.log; false)
 	@grep '^budget rounds:' $(TOP_DIR)/12_eco.log
 

@@ -33,9 +33,22 @@ for round in $(seq 1 "$rounds"); do
         | sed "s/^/round $round: /"
     test -f "$dir/held.sdc" || fail "round $round: the references were not held"
 
+    # list the top registers whose input-port hold misses at the fast corner, under that corner's reference
+    # and under the flat pick
+    TOP_NETLIST="$dir/final.v" TOP_SPEF="$dir/final.spef" FLAT_CORNER=ff FLAT_REFERENCES="$dir/references.txt" \
+        FLAT_DIR="$dir" PORT_HOLD_OUT="$dir/port_hold.txt" $PNR scripts/flat/port_hold.tcl > "$dir/port_hold.log" 2>&1
+    TOP_NETLIST="$dir/final.v" TOP_SPEF="$dir/final.spef" FLAT_CORNER= FLAT_REFERENCES= \
+        FLAT_DIR="$dir" PORT_HOLD_OUT="$dir/port_hold_flat.txt" $PNR scripts/flat/port_hold.tcl \
+        > "$dir/port_hold_flat.log" 2>&1
+    for list in port_hold port_hold_flat; do
+        grep -q '^port hold: .* written' "$dir/$list.log" \
+            || fail "round $round: the port hold list was not written (see $dir/$list.log)"
+        grep '^port hold: .* written' "$dir/$list.log" | sed "s/^/round $round: /"
+    done
+
     # list the changes
     TOP_NETLIST="$dir/final.v" TOP_SPEF="$dir/final.spef" TOP_SDC="$dir/held.sdc" BUDGET_ECO="$dir/changes.txt" \
-        $PNR scripts/flat/budget_eco.tcl > "$dir/list.log" 2>&1
+        PORT_HOLD="$dir/port_hold.txt $dir/port_hold_flat.txt" $PNR scripts/flat/budget_eco.tcl > "$dir/list.log" 2>&1
     grep -q '^budget eco: .* changes written' "$dir/list.log" \
         || fail "round $round: the list was not written (see $dir/list.log)"
     grep '^budget eco: ' "$dir/list.log" | sed "s/^/round $round: /"

@@ -239,6 +239,37 @@ foreach copy [partition_copies] {
   }
 }
 
+# pad the top registers whose input-port hold at the fast corner is under the flow's hold margin
+# The lists come from sessions under the fast corner's own reference and under the flat pick, which this
+# session, held at the slow corner's registers, cannot give. Setup is checked here, at the slow corner.
+set port_ends [dict create]
+foreach list_file $::env(PORT_HOLD) {
+  set file [open $list_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line ne ""} {
+      lassign $line name slack
+      if {![dict exists $port_ends $name] || $slack < [dict get $port_ends $name]} {
+        dict set port_ends $name $slack
+      }
+    }
+  }
+  close $file
+}
+dict for {name slack} $port_ends {
+  set pads [expr {int(ceil(($::env(PORT_HOLD_MARGIN) - $slack) / $pad_fast))}]
+  set setup ""
+  foreach path [find_timing_paths -to [get_pins $name] -path_delay max -scenes $slow -group_path_count 1] {
+    set setup [sta::time_sta_ui [$path slack]]
+  }
+  if {$setup eq "" || $setup >= $pads * $pad_slow + $margin} {
+    lappend changes [list pad_input $name $pads]
+    puts [format "budget eco: %s port hold %.1f ps at FF, %d pads" $name $slack $pads]
+  } else {
+    puts [format "budget eco: %s port hold %.1f ps at FF, setup %.1f ps leaves no room for %d pads" \
+      $name $slack $setup $pads]
+  }
+}
+
 # write the changes
 set file [open $::env(BUDGET_ECO) w]
 foreach change $changes {
