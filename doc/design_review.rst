@@ -382,7 +382,7 @@ planning of release 1.4, which rebuilds the top's clock trees.
      - The partition pins of both clocks hang on branches of their own, built
        by script with the same stages on both halves, whose depth puts the
        copies' mean register clock on the top's (plan, *Clocking*).
-     - budget gate of the 1.4 top (runs/top-rebuild-1.rst); open for ``op``
+     - budget gate of the 1.4 top (runs/top-rebuild-2.rst); open for ``op``
        and ``scan_out``
    * - FRM-2
      - The pick always clocks near the mean, so a spread target bounds
@@ -413,11 +413,13 @@ planning of release 1.4, which rebuilds the top's clock trees.
      - No run measured the ``reg_clk`` insertion and skew caps.
      - moderate
      - The clock report covers ``reg_clk`` at both levels and both corners.
-     - ``make top-clock-report`` (``reg_clk`` 497.9 ps, skew 92.7 ps at SS)
+     - ``make top-clock-report`` (``reg_clk`` 426.1 ps, skew 55.3 ps at SS,
+       runs/top-rebuild-2.rst)
    * - FRM-6
      - A narrower ``make signoff`` would drop partition checks that close
        release 1.2's items.
      - moderate
      - ``make signoff`` keeps every check of the partition and its ECO
        (``stage-checks``) beside the top's.
-     - not yet run on the 1.4 tree (signoff/pending, ``adf_top``)
+     - clean ``make signoff`` on the 1.4 tree, ``stage-checks`` passing
+       (runs/top-rebuild-2.rst)

@@ -671,16 +671,19 @@ Release 1.4 takes both terms out:
   database the margins under the pick and under the register nearest the mean
   on the other half of the trunk differ by at most 1.6 ps (``make
   top-tree-margins``).
-- The branch's depth puts the copies' mean register clock on the top's mean:
-  on the routed 1.4 top the partition pins arrive at 302.5 ps at SS and 194.1
-  ps at FF, which with the partition's own 197.4 and 118.1 ps (midway between
-  early and late) gives 499.9 and 312.2 ps against the top's 499.3 and
-  316.9 ps.
+- The branch's depth was set to put the copies' mean register clock on the
+  top's mean. On the routed 1.4 top (runs/top-rebuild-2.rst) the partition
+  pins arrive at 305.0 ps at SS and 195.0 ps at FF, which with the
+  partition's own 197.4 and 118.1 ps (midway between early and late) gives
+  502.4 and 313.1 ps against the top's 517.3 and 328.6 ps, so the copies run
+  about 15 ps ahead of the top's registers.
 - ``reg_clk`` runs from its port at the north end down the spine to the
   centre in a trunk of its own, then in the same branch to the partitions'
   ``reg_clk`` pins, and the register decode's tree is fed from the branch's
-  northern row buffer, so that the decode's registers (412.0 ps at SS) clock
-  with the partitions' ``reg_clk`` registers (345.3 + 68.6 ps).
+  northern row buffer, so that the decode's registers (426 ps at SS) clock
+  near the partitions' ``reg_clk`` registers (333.8 + 68.6 ps). The three
+  flops of the port reset synchronizer at the spine centre hang on a buffer
+  of their own, fed from the branch's nearest row (371 ps).
 
 The registered groups were measured with the one-buffer offset in place. In
 the copies' frame the forwarded outputs and the reset inputs of the rows near
@@ -689,8 +692,8 @@ their setup slack, which is over 40 ps in every copy.
 
 The tree builder's estimates on placement are about 40 ps short of the
 extracted trees at SS, and the branch's only 17 ps, so the branch's depth
-was set on the routed layout. The windows that the frame leaves are in
-runs/top-rebuild-1.rst.
+was set on one routed layout. The windows that the frame leaves are in
+runs/top-rebuild-1.rst and runs/top-rebuild-2.rst.
 
 Modes
 -----
@@ -848,7 +851,11 @@ and ``make flat-rebudget`` judge the result. A change is one of these:
   room for it;
 * a weaker buffer next to such a pin;
 * a delay cell (HB1xp67 to HB4xp67) in place of the top's buffer in front
-  of a partition input, where a pad does not fit.
+  of a partition input, where a pad does not fit;
+* a buffer pad at the data pin of a top register fed from a top input port
+  with less than 8 ps of hold at FF (the margin of the flow's own hold
+  repair), timed under the fast corner's own reference and under the flat
+  pick, where setup at SS leaves room for it.
 
 The last serves the address inputs. They come straight from the top's
 ports, whose input delay is 0 ps at least and 355 ps at most, so a copy's

@@ -481,3 +481,13 @@ gives its commands, its failing paths or report lines and what followed.
      - not run
      - not run
      - top-rebuild-1
+   * - top laid out again on the repaired register decode, clean make signoff (layout C)
+     - top
+     - sign-off, SIGNOFF PASS at both levels; budget gate missed
+     - +25.9 (sign-off); flat +1.1; budget gate 28 below 2 ps, worst -19.6 ps
+     - 0
+     - +6.0 (sign-off, FF); flat +6.3
+     - 1
+     - 0
+     - 4,049.6
+     - top-rebuild-2
