@@ -49,6 +49,12 @@ proc keep_net_on_layers {layers net} {
     set_net_routing -layers $layers $net
 }
 
+# keep one net on a range of routing layers and within a length in microns; such nets are routed ahead of
+# the others and give way last
+proc keep_net_on_layers_within {layers length net} {
+    set_net_routing -layers $layers -max_length $length $net
+}
+
 # build clock trees within a skew limit
 proc build_clock_tree_within_skew {max_skew args} {
     clock_tree_synthesis {*}$args -max_skew $max_skew
