@@ -10,7 +10,7 @@ TOP_STAGE_FAST_LIB ?= build/views_eco/adf_stage_fast.lib
 TOP_STAGE_SDC ?= constraints/adf_stage.sdc
 TOP_STAGE_GDS ?= build/stage_eco/final.gds
 TOP_STAGE_CHAINS ?= build/stage_eco/scan_chains.txt
-TOP_COMMON = flow/top/kit.tcl flow/top/settings.tcl $(TOP_STAGE_LEF) $(TOP_STAGE_LIB)
+TOP_COMMON = flow/top/kit.tcl tools/router.tcl flow/top/settings.tcl $(TOP_STAGE_LEF) $(TOP_STAGE_LIB)
 TOP_STAGE_LATENCY = $(TOP_STAGE_LIB:.lib=.latency) $(TOP_STAGE_FAST_LIB:.lib=.latency)
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) STAGE_SDC=$(TOP_STAGE_SDC) \
 	STAGE_LEF=$(TOP_STAGE_LEF) STAGE_LIB=$(TOP_STAGE_LIB) STAGE_FAST_LIB=$(TOP_STAGE_FAST_LIB) STAGE_CHAINS=$(TOP_STAGE_CHAINS) QT_QPA_PLATFORM=offscreen
@@ -98,7 +98,8 @@ $(eval $(call top_step,10_cts,$(TOP_DIR)/9_scan_stitch.odb $(TOP_SDC) $(TOP_STAG
 top-cts: $(TOP_DIR)/10_cts.png
 $(eval $(call top_step,11_groute,$(TOP_DIR)/10_cts.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
 top-groute: $(TOP_DIR)/11_groute.png
-$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS)))
+$(eval $(call top_step,12_route,$(TOP_DIR)/11_groute.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_STAGE_LATENCY) $(TOP_REPORTS) \
+	flow/top/branch_trim.tcl flow/top/budgets.tcl scripts/flat/outside.tcl))
 
 # fill, check and write the final layout, netlist and parasitics
 $(TOP_DIR)/final.odb: flow/top/13_final.tcl $(TOP_DIR)/12_eco.odb $(TOP_SDC) $(TOP_STAGE_FAST_LIB) $(TOP_REPORTS) $(TOP_COMMON)

@@ -18,6 +18,38 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# route the clock trunks and branches first, each within a little of its span
+# The tree step holds these nets to the trunk layers, where the spine's wires also run. Routed with the
+# others, they wound round those wires on M6 and M7 and came out differently on each layout: two routings of
+# one tree-step database put the north half of the clk trunk 10 to 13 ps apart at SS, while the trees below
+# the taps stayed within 1 ps.
+set trunk_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  set x_low 1e12
+  set y_low 1e12
+  set x_high -1e12
+  set y_high -1e12
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set span [expr {($x_high - $x_low + $y_high - $y_low) / $dbu}]
+  set length [expr {$span * $trunk_length_share + $trunk_length_extra}]
+  keep_net_on_layers_within $trunk_layers $length [$net getName]
+  incr trunk_nets
+  puts [format "trunk net %s: span %.1f um, at most %.1f um" [$net getName] $span $length]
+}
+puts "trunk nets held within their span: $trunk_nets"
+
 # route on the gcell grid
 global_route -congestion_report_file $top_dir/11_groute_congestion.rpt -verbose
 

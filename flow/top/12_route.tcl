@@ -5,6 +5,8 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../../scripts/top_port_slack.tcl
 source [file dirname [info script]]/../../scripts/clock/arrivals.tcl
+source [file dirname [info script]]/budgets.tcl
+source [file dirname [info script]]/branch_trim.tcl
 set_thread_count $route_threads
 
 read_both_corners
@@ -28,6 +30,13 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_partition_port_slack
+puts "clock arrivals on extracted wires before repair"
+report_top_clocks {ss ff}
+
+# put the copies' mean register clock on the top's mean, before the repair works in that frame
+trim_partition_branch
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_after_route -hold_margin $hold_margin -output_drc $top_dir/12_route_drc.rpt
 
 # report the routed layout at both corners

@@ -82,11 +82,21 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_max_skew 30
 set clock_wire_layer M5
 set trunk_layers M6-M7
+# Length allowed to each trunk and branch net at routing: a share of its span and a few microns for the ways
+# into its pins
+set trunk_length_share 1.1
+set trunk_length_extra 5.0
 # The partitions' clock branches: the clk trunk buffer that feeds the clk branch, the branches' distance west
 # (clk) and east (reg_clk) of the spine centre, their root's height above the trunk, and the longest stage of
 # the reg_clk trunk
 set partition_root_source centre_buffer
 set clk_branch_root_stages 3
+# The clk branch's root chain as the routed layout sets it (branch_trim.tcl): its first buffer, the bounds of
+# its stage count, the flavours that each stage may take, and the offset within which fewer changes win
+set branch_root_name clk_partitions
+set branch_trim_stages {2 5}
+set branch_trim_flavours {SL L R}
+set branch_trim_tolerance 0.5
 set branch_offset 4.0
 set channel_offset 1.0
 set trunk_stage_length 90.0
