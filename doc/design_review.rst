@@ -380,10 +380,13 @@ planning of release 1.4, which rebuilds the top's clock trees.
        counts from a top register missed by up to 20 ps.
      - serious
      - The partition pins of both clocks hang on branches of their own, built
-       by script with the same stages on both halves, whose depth puts the
-       copies' mean register clock on the top's (plan, *Clocking*).
-     - budget gate of the 1.4 top (runs/top-rebuild-2.rst); open for ``op``
-       and ``scan_out``
+       by script with the same stages on both halves. The trunk and branch
+       nets are routed first, within their span, and the ``clk`` branch's
+       root chain is set on the routed layout so that the copies' mean
+       register clock lies on the top's at SS and FF (plan, *Clocking*): on
+       the 1.4 top +0.6 ps at SS and -1.8 ps at FF.
+     - budget gate of the 1.4 top (runs/top-rebuild-3.rst, 17 below 2 ps);
+       open for ``op`` and ``scan_out``
    * - FRM-2
      - The pick always clocks near the mean, so a spread target bounds
        nothing; the half of the trunk that it lies on decides each copy's
@@ -393,28 +396,29 @@ planning of release 1.4, which rebuilds the top's clock trees.
        centre buffer, so the credit is the same for every register that can
        be picked.
      - ``make top-tree-margins`` (pick and other half within 1.6 ps), and
-       ``top-budget-record`` on the 1.4 top (19 and 17 below 2 ps)
+       ``top-budget-record`` on the 1.4 top (17 and 15 below 2 ps,
+       runs/top-rebuild-3.rst)
    * - FRM-3
      - The 1.3 top's shares belong to another frame: under the flat picks its
        ``addr`` setup is -13 to -18 ps.
      - moderate
      - The rebuild drops the 1.3 timing ECO's cells, and the budget rounds
        plan the shares again under each round's own references.
-     - budget gate of the 1.4 top (``addr`` at +2.1 ps or more)
+     - budget gate of the 1.4 top (``addr`` at +2.5 ps or more)
    * - FRM-4
      - The registered groups' budgets include the one-buffer offset, so
        moving the top's registers into the copies' frame breaks hold of the
        forwarded outputs and the reset inputs.
      - moderate
      - The budget rounds pad them out of their setup slack.
-     - budget gate of the 1.4 top (``fwd_out`` +2.0 ps, ``rst_n`` +9.2 ps or
+     - budget gate of the 1.4 top (``fwd_out`` +2.0 ps, ``rst_n`` +6.6 ps or
        more)
    * - FRM-5
      - No run measured the ``reg_clk`` insertion and skew caps.
      - moderate
      - The clock report covers ``reg_clk`` at both levels and both corners.
-     - ``make top-clock-report`` (``reg_clk`` 426.1 ps, skew 55.3 ps at SS,
-       runs/top-rebuild-2.rst)
+     - ``make top-clock-report`` (``reg_clk`` 425.3 ps, skew 55.0 ps at SS,
+       runs/top-rebuild-3.rst)
    * - FRM-6
      - A narrower ``make signoff`` would drop partition checks that close
        release 1.2's items.
@@ -422,4 +426,4 @@ planning of release 1.4, which rebuilds the top's clock trees.
      - ``make signoff`` keeps every check of the partition and its ECO
        (``stage-checks``) beside the top's.
      - clean ``make signoff`` on the 1.4 tree, ``stage-checks`` passing
-       (runs/top-rebuild-2.rst)
+       (runs/top-rebuild-3.rst)

@@ -322,8 +322,8 @@ Hand-off views
 
 The top of release 1.4, built by this tree on the partition after its code
 31 ECO, is not released. It has SIGNOFF PASS, but its copies miss the
-partition budgets by up to 19.6 ps under its own references
-(runs/top-rebuild-2.rst).
+partition budgets by up to 13.7 ps under its own references
+(runs/top-rebuild-3.rst).
 Its copies' clocks and the top's registers are in one frame: every path
 between a copy and a top register parts at the clock trunk's centre buffer,
 so each copy's credit against the top's reference register is that of the

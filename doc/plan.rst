@@ -641,8 +641,10 @@ north and south. Each half runs to a hub midway between two taps, and each hub
 drives the taps of its two rows. The taps sit on the spine at the height of
 the partition clock pins, about 84 um above the foot of each row, which puts
 them 80 um from the centre for rows 2 and 3 and 247 um for rows 1 and 4. The
-trunk and taps are placed by script and routed on M6 and M7 at twice the
-width and spacing. Each tap drives the two partition clock pins of its row,
+trunk and taps are placed by script and routed on M6 and M7 under a rule
+of twice the width and spacing. The router lays every trunk wire at the
+default rule instead (tapered in the routed DEF), and the extraction reads
+them so. Each tap drives the two partition clock pins of its row,
 which face each other across the spine, and the station flops near it, and
 the tree below the taps balances them; since release 1.4 the partition
 clock pins leave the taps once those trees are built (below). The top's delay
@@ -662,7 +664,7 @@ on the other half, and the pick moves with any change of the top's wiring.
 Release 1.4 takes both terms out:
 
 - The partition ``clk`` pins hang on a branch of their own, fed from the
-  trunk's centre buffer: three root buffers beside the centre, a buffer
+  trunk's centre buffer: a chain of root buffers beside the centre, a buffer
   midway to each hub, one at each hub and one at each row, which drives the
   row's two pins. Both halves have the same stages over the same lengths. Every
   path between a copy and a top register parts at the centre buffer, so the
@@ -671,29 +673,38 @@ Release 1.4 takes both terms out:
   database the margins under the pick and under the register nearest the mean
   on the other half of the trunk differ by at most 1.6 ps (``make
   top-tree-margins``).
-- The branch's depth was set to put the copies' mean register clock on the
-  top's mean. On the routed 1.4 top (runs/top-rebuild-2.rst) the partition
-  pins arrive at 305.0 ps at SS and 195.0 ps at FF, which with the
-  partition's own 197.4 and 118.1 ps (midway between early and late) gives
-  502.4 and 313.1 ps against the top's 517.3 and 328.6 ps, so the copies run
-  about 15 ps ahead of the top's registers.
+- The copies' mean register clock lies on the top's mean at SS and at FF. The
+  tree step builds the root chain with three buffers; after detailed routing
+  the flow reads both means on extracted wires and gives the chain the stage
+  count (two to five) and the threshold flavour of each stage that bring
+  both offsets nearest to zero, then routes the changed nets, before the
+  post-route repair (``12_route``). On the routed 1.4 top
+  (runs/top-rebuild-3.rst) the chain has four stages (SLVT, LVT, LVT, SLVT)
+  and the partition pins arrive at 311.1 ps at SS and 202.4 ps at FF, which
+  with the partition's own 197.4 and 118.1 ps (midway between early and
+  late) gives 508.5 and 320.5 ps against the top's 507.9 and 322.3 ps.
 - ``reg_clk`` runs from its port at the north end down the spine to the
   centre in a trunk of its own, then in the same branch to the partitions'
   ``reg_clk`` pins, and the register decode's tree is fed from the branch's
-  northern row buffer, so that the decode's registers (426 ps at SS) clock
-  near the partitions' ``reg_clk`` registers (333.8 + 68.6 ps). The three
-  flops of the port reset synchronizer at the spine centre hang on a buffer
-  of their own, fed from the branch's nearest row (371 ps).
+  northern row buffer. On the routed 1.4 top the decode's registers (423.2
+  ps at SS, 273.3 ps at FF) clock 21.2 and 12.5 ps after the partitions'
+  ``reg_clk`` registers (333.4 + 68.6 and 218.9 + 41.9 ps). The three flops
+  of the port reset synchronizer at the spine centre hang on a buffer of
+  their own, fed from the branch's nearest row (371 ps at SS).
 
 The registered groups were measured with the one-buffer offset in place. In
 the copies' frame the forwarded outputs and the reset inputs of the rows near
 the centre lose hold, and the budget rounds (``12_eco``) pad them out of
 their setup slack, which is over 40 ps in every copy.
 
-The tree builder's estimates on placement are about 40 ps short of the
-extracted trees at SS, and the branch's only 17 ps, so the branch's depth
-was set on one routed layout. The windows that the frame leaves are in
-runs/top-rebuild-1.rst and runs/top-rebuild-2.rst.
+The tree step's estimates on placement are 35 to 45 ps short of the routed
+trunk at SS and about 20 ps short of the routed branch, while the trees
+below the taps come out within a few picoseconds of them, and the router
+lays the long trunk nets round the spine's wires differently on each layout
+unless they go first. So the trunk and branch nets are routed first, each
+held within 1.1 times its span plus 5 um (``11_groute``), and the root chain
+is set on the routed layout. The windows that the frame
+leaves are in runs/top-rebuild-3.rst.
 
 Modes
 -----

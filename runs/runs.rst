@@ -491,3 +491,13 @@ gives its commands, its failing paths or report lines and what followed.
      - 0
      - 4,049.6
      - top-rebuild-2
+   * - top with the trunk and branch nets routed first and the clk branch's root chain set on the routed layout, clean make signoff
+     - top
+     - sign-off, SIGNOFF PASS at both levels; budget gate missed
+     - +20.8 (sign-off); flat +1.1; budget gate 17 below 2 ps, worst -13.7 ps
+     - 0
+     - +5.9 (sign-off, FF); flat +6.2
+     - 1
+     - 0
+     - 4,192.6
+     - top-rebuild-3

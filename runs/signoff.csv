@@ -43,19 +43,19 @@ adf_top,bench_operand_latency_cycles,3
 adf_top,bench_reg_ack_latency_idle_edges,6
 adf_top,bench_workload_from_ns,18114.6
 adf_top,bench_workload_to_ns,19182.6
-adf_top,cell_area_um2,4049.58
+adf_top,cell_area_um2,4192.62
 adf_top,core_area_um2,192765
 adf_top,die_area_um2,193079
 adf_top,excepted_endpoints,227
 adf_top,exceptions,6
-adf_top,hold_slack_ns,0.00599
+adf_top,hold_slack_ns,0.005889
 adf_top,max_delays_ns,0.889
 adf_top,period_ns,0.889
-adf_top,power_mw,339.42
-adf_top,setup_slack_ns,0.025929
+adf_top,power_mw,339.042
+adf_top,setup_slack_ns,0.020764
 adf_top,synth_cells,9484
 adf_top,timed_endpoints,38595
-adf_top,wire_length_um,682890
+adf_top,wire_length_um,679366
 adf_top_eco,bench_cycles,21594
 adf_top_eco,bench_headers_per_cycle,1
 adf_top_eco,bench_operand_latency_cycles,3

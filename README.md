@@ -20,38 +20,41 @@ with clock trees that put the top's registers and the copies' registers in
 one frame (plan, *Clocking*): the partition pins of `clk` and `reg_clk` hang
 on branches of their own, so that every path between a copy and a top
 register parts at the trunk's centre and the credit no longer depends on the
-register that the top's constraints pick. The die-edge M9 straps are drawn
+register that the top's constraints pick. The trunk and branch nets are
+routed first, and the `clk` branch's root chain is set on the routed layout,
+so that the copies' mean register clock lies on the top's at both corners
+(+0.6 ps at SS, -1.8 ps at FF). The die-edge M9 straps are drawn
 in the grid step, the budget rounds plan each round under that layout's own
 references and pad the top's input-port hold at FF, and the flat checks read
 the flops' views as sign-off reads them. In the clean `make signoff` of
-runs/top-rebuild-2.rst the 1.4 top has SIGNOFF PASS, and its budget gate
-fails with 28 group margins below 2 ps, all in `op` and `scan_out` (worst -19.6 ps);
+runs/top-rebuild-3.rst the 1.4 top has SIGNOFF PASS, and its budget gate
+fails with 17 group margins below 2 ps, all in `op` and `scan_out` (worst -13.7 ps);
 every other group of both clocks is at 2 ps or more, and flat timing passes
 in both modes (signoff/pending).
 
 The figures in the table are those of release 1.3 unless the run column
-names top-rebuild-2, the clean `make signoff` on the 1.4 top.
+names top-rebuild-3, the clean `make signoff` on the 1.4 top.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition after its ECO +21.7 ps, 1.4 top +25.9 ps (sign-off); flat +1.1 ps | top-rebuild-2 |
-| hold at SS and FF, both modes | slack at least 0 | partition after its ECO +12.5 ps, 1.4 top +6.0 ps (sign-off, FF); flat +6.3 ps at FF | top-rebuild-2 |
-| insertion delay inside a partition | at most 350 ps | `clk` 219.4 ps at SS | top-rebuild-2 (clock report) |
-| insertion delay from the top root | at most 595 ps | `clk` 538.1 ps, `reg_clk` 426.1 ps at SS | top-rebuild-2 (clock report) |
-| skew over both levels | at most 100 ps | `clk` 46.7 ps, `reg_clk` 55.3 ps at SS | top-rebuild-2 (clock report) |
+| core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | partition after its ECO +21.7 ps, 1.4 top +20.8 ps (sign-off); flat +1.1 ps | top-rebuild-3 |
+| hold at SS and FF, both modes | slack at least 0 | partition after its ECO +12.5 ps, 1.4 top +5.9 ps (sign-off, FF); flat +6.2 ps at FF | top-rebuild-3 |
+| insertion delay inside a partition | at most 350 ps | `clk` 219.4 ps at SS | top-rebuild-3 (clock report) |
+| insertion delay from the top root | at most 595 ps | `clk` 534.9 ps, `reg_clk` 425.3 ps at SS | top-rebuild-3 (clock report) |
+| skew over both levels | at most 100 ps | `clk` 47.6 ps, `reg_clk` 55.0 ps at SS | top-rebuild-3 (clock report) |
 | address port to operand port | at most 5 cycles | 3 cycles | testbench, every run |
 | output register to next input register | exactly 2 cycles | 2 cycles | testbench, chain and workload runs |
 | throughput | at least 1.0 header per cycle | 1.0 | testbench, workload run |
-| port budgets of one partition SDC | every copy within them by 2 ps, under the top's own references | 1.4 top: missed, 28 group margins below 2 ps, all `op` and `scan_out` (worst `op` setup -19.6 ps of `u_stage7`, `op` and `scan_out` hold -9.3 to -3.3 ps in every copy); 1.3 top: 26 below 2 ps | top-rebuild-2 (`top-budget-gate`), release-1.3 |
+| port budgets of one partition SDC | every copy within them by 2 ps, under the top's own references | 1.4 top: missed, 17 group margins below 2 ps, all `op` and `scan_out` (`op` setup -13.7 to -6.9 ps in every copy, the rest -0.6 to +1.8 ps); 1.3 top: 26 below 2 ps | top-rebuild-3 (`top-budget-gate`), release-1.3 |
 | scan chains | at most 250 flops | partition after the ECO 244, top 242 | eco-3, signoff-3 |
-| SLVT share | at most 25% of cells | partition after its ECO 0.7%, 1.4 top 6.7% | top-rebuild-2 (`vt-share`) |
+| SLVT share | at most 25% of cells | partition after its ECO 0.7%, 1.4 top 14.2% | top-rebuild-3 (`vt-share`) |
 | partition outline | 1.3:1, 48% at the start; at most the outline derived at RTL freeze | 125.28 x 162.0 um, 48.4%; 20,295.4 um² | signoff-3 |
 | top die | at most the die derived at RTL freeze | 291.168 x 663.12 um, 193,079.3 um² | signoff-3 |
 | channels between rows | at most 10 um | 5.04 um | signoff-3 (`top-check`) |
-| static IR drop | 1.5% in each level | partition after its ECO 0.57%, 1.4 top 1.01% | top-rebuild-2 |
+| static IR drop | 1.5% in each level | partition after its ECO 0.57%, 1.4 top 1.01% | top-rebuild-3 |
 | lines and branches covered, mutants caught | 90%; 85% of all and 70% of control mutants | 100%, 100%; 30 of 30 and 20 of 20 on the patched copy | signoff-5 |
 | cells (release 1.1) | 24,000 per partition and 17,000 at the top planned, 209,000 in all | partition 27,260 after synthesis and 37,962 placed; top 9,386 after synthesis and 26,640 placed; 227,238 after synthesis and 330,336 placed in all, with 64 macros placed | signoff-3 |
-| sign-off | SIGNOFF PASS at every level | released partition, partition after its ECO and 1.4 top PASS in one clean `make signoff`; `--release` not run on the 1.4 top (PASS on the 1.3 top after its timing ECO) | top-rebuild-2, release-1.3 |
+| sign-off | SIGNOFF PASS at every level | released partition, partition after its ECO and 1.4 top PASS in one clean `make signoff`; `--release` not run on the 1.4 top (PASS on the 1.3 top after its timing ECO) | top-rebuild-3, release-1.3 |
 | kit deck on M8, V8 and M9 of the whole merged top | no M9.S.8 marker and no new marker | 1.1 top: M9.S.8 0 (2 before the ECO), no other rule; 1.4 top: not run | eco-1 |
 | kit deck on clips around the partition's ECO | no new marker | missed: GATE.S.1 no new marker (11 to 11); M4.S.5 5,599 to 6,797 and M5.S.5 1,699 to 2,326 over 60 clips, and one or two more in a few clips of six other rules | eco-3 |
 | kit deck on clips around the top's timing ECO | no new marker | missed: over 37 clips V2.M3.AUX.2 23 to 25 and V5.M6.AUX.2 281 to 287, and six new M5.S.5 markers in two clips (203 to 203 in all); M4.S.5 198 to 178 | eco-4 |
@@ -60,9 +63,9 @@ names top-rebuild-2, the clean `make signoff` on the 1.4 top.
 
 The RTL was frozen at commit 758e548. The one change to `rtl/` since is
 commit 22f62c1, which drives the partitions' register address and data from
-a second register in the top's register decode, after a testbench case
-showed an abandoned request carried out with the next cycle's address and
-data (runs/top-rebuild-2.rst). The
+a second register in the top's register decode, loaded with the request,
+so that a partition takes request, address and data from one port cycle.
+The
 outline that 48% starting utilization gives at the freeze is 125.28 x 162.0 um
 (20,295.4 um²) for the partition and 291.168 x 663.12 um (193,079.4 um²) for
 the top die, derived in the specification (*Partition outline at RTL freeze*)
@@ -99,14 +102,17 @@ of 1.1 and 1.2 rebuilt byte-identically (runs/release-1.3.rst). For the 1.4
 top: SIGNOFF PASS on the partition, the partition after its ECO and the 1.4
 top in one clean `make signoff`, with flat timing in both modes, the clock
 report of both clocks, scan shift through the top's chains, the threshold
-share and the reference match passing, and the partition and its ECO
-byte-identical to release 1.3 (runs/top-rebuild-2.rst).
+share and the reference match passing, the copies' mean register clock on
+the top's at both corners, and the partition and its ECO byte-identical to
+release 1.3 (runs/top-rebuild-3.rst).
 
 What is open, or was not run:
 
-- `top-budget-gate`, the 1.4 top: 28 group margins below 2 ps, all `op` and
-  `scan_out` (runs/top-rebuild-2.rst). Their window between the `-max` at SS
-  and the `-min` at FF is narrower than 4 ps in the copies' frame. Listed in
+- `top-budget-gate`, the 1.4 top: 17 group margins below 2 ps, all `op` and
+  `scan_out` (runs/top-rebuild-3.rst). The `op` window between the `-max` at
+  SS and the `-min` at FF is -6.7 to -7.9 ps in the copies' frame, so every
+  copy misses there; five `scan_out` misses lie in windows of 4.8 ps or more
+  that the budget rounds leave on the wrong side. Listed in
   `signoff/pending`.
 - The 1.4 top has had no `signoff run --release`, no `make views` and no
   run of the kit's deck (M9.S.8 on the edge straps drawn in the grid step).
@@ -126,12 +132,16 @@ What is open, or was not run:
 
 Known weaknesses: the top's references are registers near a mean; on the 1.4
 top every copy's credit against them is that of the trunk to its centre,
-whatever register is picked, but the branch depth that puts the copies on the
-top's mean was set on one routed layout, since the tree step's estimates of
-the top's trees are about 40 ps short at SS; on the layout of
-runs/top-rebuild-2.rst the copies run about 15 ps ahead of the top's
-registers. The budget rounds' first round makes over 6,000 changes, and the
-rounds ended with 1 change in the third, not with a round without changes.
+whatever register is picked. The root chain that puts the copies on the
+top's mean is chosen from threshold flavours and stage counts, which move SS
+1.6 to 3.3 times as far as FF, so a routing that moved both corners alike
+would leave a corner difference (+2.4 ps on this layout), which narrows the
+output windows by as much. The register decode clocks 21.2 ps after the
+copies' `reg_clk` registers at SS and 12.5 ps at FF; no `reg_clk` group is
+below 2 ps (`reg_in` +3.9 ps at the least), and the trim does not touch
+`reg_clk`. The budget rounds' first round makes over 3,000 changes, and the
+rounds ended with 22 changes in the third, not with a round without
+changes.
 The flat setup slack after the code 31 ECO is
 +1.1 ps, on the merge valid path into a field clock gate. Nine of the
 mutants that the bench catches at the top are caught by profile writes chosen
@@ -185,7 +195,7 @@ passed and failed. In a clean clone of commit 42a69a2 it passed 18 of 18 in
 | `make top-references-cases`, `make top-references-match` | the budget checks on a missing reference file, a missing entry and a register that the design does not hold, and the reference file against the registers of the top's last sign-off |
 | `make top-stream-picture` | a picture of the merged top stream |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/handoff/`, the partition's from its code 31 ECO and the top's from the top built on it |
-| `make signoff` | the partition, its code 31 ECO and the top on it rebuilt; the released partition, the partition after its ECO and the top signed off with `signoff --record`, every own check of the partition and its ECO (`make stage-checks`) and of the top (`make top-checks`) run beside the sign-off runs, and the reference file held to the top's sign-off, with a log of each part in `build/signoff_logs/` (about 100 minutes, runs/top-rebuild-2.rst) |
+| `make signoff` | the partition, its code 31 ECO and the top on it rebuilt; the released partition, the partition after its ECO and the top signed off with `signoff --record`, every own check of the partition and its ECO (`make stage-checks`) and of the top (`make top-checks`) run beside the sign-off runs, and the reference file held to the top's sign-off, with a log of each part in `build/signoff_logs/` (about 95 minutes, runs/top-rebuild-3.rst) |
 
 `build/` is the output folder. Make it a link to a cache folder if you want
 results kept between checkouts.
